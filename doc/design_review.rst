@@ -1,0 +1,70 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reading the requirements and the plan only, and
+working concrete cases through it. A second reading of the plan found cases S1 to S6. Rows D1
+and later come from faults found while the specification and the design were written. Each
+row names the run or test that covers it. Bench runs are the ``+test=`` runs of the top-level
+testbench; model tests are in ``tests/model``.
+
+=====  ========  ====================================================  ====================================================  =====================================
+id     severity  failing case                                          fix, or reason for none                               covered by
+=====  ========  ====================================================  ====================================================  =====================================
+R1     high      A map update read in cycle 1 and wrote in cycle 5,    Write in cycle 4. Reads fall on odd cycles and        bench ``map_rate``; SRAM wrapper
+                 so updates two cycles apart read and wrote one        writes on even ones, three cycles apart.              assertion
+                 single-port macro in the same cycle.
+R2     high      Forwarding compared records, but a write rewrites     Forwarding compares word addresses and takes the      bench ``map_rate``
+                 the whole 256-bit word. An update to another lane     whole word from the write register.
+                 of the same word two cycles later restored the
+                 first lane's old value.
+R3     high      Two lamps confirmed in one slot, with the lamp        Lamp FIFO of 16 beats. The sweep issues a slot only   bench ``lamps_held``
+                 stream taking one beat a cycle and the sweep          when the FIFO can take every lamp in flight, so a
+                 unable to stall, lost a lamp.                         held-off stream pauses the sweep.
+R4     high      With synchronous resets only, ``raw_tready`` and      The synchronized core reset gates ``raw_tready``      bench ``resets``
+                 ``lamp_tvalid`` stayed high into reset. A release     and ``lamp_tvalid``. ``hresetn`` is used directly.
+                 synchronizer on ``hresetn`` lost an AHB write in
+                 the first cycle after release.
+R5     high      ``hresetn`` alone during a configuration load left    The core keeps a load only if the synchronized        bench ``reset_window``
+                 the engines with mixed settings, and a core reset     request stays high until three cycles after it.
+                 during the snapshot transfer did the same to the      Otherwise the configuration is invalid until a
+                 snapshot.                                             complete commit, or the snapshot is discarded and
+                                                                       flagged.
+R6     medium    A commit at the line store's frame boundary landed    A commit is applied only where the whole pipeline     bench ``commit_held``
+                 while the map was still sweeping the previous         is idle, and the next frame's first beat waits for
+                 frame, so one frame's records were judged with two    it.
+                 sets of thresholds.
+R7     medium    The 64-bit record had no field widths, and sums       Field table, saturation on every field, and halving   model tests; bench ``halving``
+                 wrapped for a lamp followed over many frames.         of hits, sums and counts in the sweep.
+R8     medium    The counter snapshot carried the previous frame's     Drop counts ride on each engine's marker, which has   bench ``overflow``
+                 lamp count, and the engines' drop counts had no       a reserved FIFO entry. The snapshot is taken at the
+                 way to the top.                                       end of the frame's sweep (see D1).
+R9     medium    All 16 scan pins were taken by ``clk_core``           ``scan_in`` and ``scan_out`` have 18 bits, two of     scan shift simulation; floorplan
+                 chains, leaving the ``hclk`` chains without pins.     them for ``hclk`` chains.                             and scan check in CI
+R10    medium    The outline was fixed at seven taps before the tap    Trial syntheses at five and seven taps come first;    sizing run record; floorplan check
+                 count was chosen, and five taps gave 43.5%            the outline follows the chosen count.                 in CI
+                 starting utilization.
+S1     high      The duplicate history survived the frame end. A       The history is cleared when the merge forwards the    bench ``duplicates``; model tests
+                 steady lamp reported by engine 0 in one frame and     frame marker.
+                 by engine 1 in the next was dropped as a duplicate
+                 in every later frame and then pruned.
+S2     high      No field counted frames, so four glints in one        ``frames`` counts frames with a hit (3 bits, from     bench ``duplicates`` (glint scene);
+                 tile in one frame confirmed a lamp.                   the old 7-bit age), and confirmation needs a          model tests
+                                                                       programmable minimum of it.
+S3     high      A long lamp-stream stall filled an engine FIFO, so    The line store takes a frame's first beat only        bench ``overflow``; FIFO assertion
+                 its next marker found the reserved entry taken and    after the merge has all four markers of the
+                 was lost, and the merge paired markers of different   previous frame, so one frame at most is in flight
+                 frames from then on.                                  between the engines and the merge.
+S4     medium    An asynchronously asserted core reset changed         The reset synchronizer synchronizes assertion as      bench ``resets``; crossings check
+                 ``raw_tready`` and ``lamp_tvalid`` inside the setup   well as release, and its delay is part of the
+                 window of the stream switch's flops.                  minimum reset length.
+S5     medium    Three-bit class counts saturated at 7 long before     Hits 5 bits, sums 12 bits, class counts 4 bits,       model tests; bench ``halving``
+                 halving at 32 hits, so a 20:8 red lead read as a      halving at 8 hits.
+                 tie.
+S6     medium    A six-tap kernel has no center tap, so a one-pixel    ``TAPS`` is chosen from five and seven only.          model tests (one-pixel lamp);
+                 lamp gave a 2x2 block of equal DoG values and no                                                            sizing run record
+                 strict maximum.
+D1     medium    A snapshot taken when the summary beat leaves a       The snapshot is taken when the sweep writes the       bench ``lamps_held``
+                 held-off stream could include counts of the next      summary beat, before any unit sees the next frame's
+                 frame, whose candidates flow once the sweep ends.     marker.
+=====  ========  ====================================================  ====================================================  =====================================
