@@ -195,7 +195,12 @@ Candidate link and FIFO
 -----------------------
 
 Candidates enter an eight-entry FIFO and leave on the ``cand_*`` link in raster order of their
-peak. ``cand_data`` is 51 bits:
+peak. Both ends of the link are registered at the partition boundary, so the link has a ready
+latency of two cycles: every cycle with ``cand_valid`` high carries one item, which the merge
+must take, and the engine raises ``cand_valid`` in a cycle only if ``cand_ready`` was high two
+cycles earlier. The merge therefore keeps a two-entry buffer per link and lowers ``cand_ready``
+while fewer than two entries are free. With ``cand_ready`` held high the link moves one item a
+cycle. ``cand_data`` is 51 bits:
 
 ==========  ===============  ============
 bits        candidate        marker
