@@ -1,0 +1,38 @@
+rtl/common/clock_gate.v
+rtl/common/sync_2ff.v
+rtl/common/reset_sync.v
+rtl/common/sram_2048x39.v
+rtl/common/sram_256x128.v
+rtl/common/sram_256x256.v
+rtl/engine/delay_line.v
+rtl/engine/tap_multiply_sum.v
+rtl/engine/vertical_filter.v
+rtl/engine/horizontal_filter.v
+rtl/engine/dog_row_store.v
+rtl/engine/dog_buffer.v
+rtl/engine/local_maximum.v
+rtl/engine/offset_divider.v
+rtl/engine/subpixel_refine.v
+rtl/engine/color_window.v
+rtl/engine/color_classifier.v
+rtl/engine/candidate_fifo.v
+rtl/engine/engine_config.v
+rtl/engine/scale_engine.v
+rtl/top/raw_unpacker.v
+rtl/top/white_balance.v
+rtl/top/row_store.v
+rtl/top/line_store.v
+rtl/top/merge_near.v
+rtl/top/merge_skid.v
+rtl/top/merge_history.v
+rtl/top/merge.v
+rtl/top/map_queue.v
+rtl/top/map_record_update.v
+rtl/top/map_bank.v
+rtl/top/lamp_fifo.v
+rtl/top/accumulation_map.v
+rtl/top/engine_window.v
+rtl/top/ahb_registers.v
+rtl/top/commit_apply.v
+rtl/top/snapshot_send.v
+rtl/top/tld.v
