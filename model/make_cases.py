@@ -156,7 +156,7 @@ def render(width, height, lamps, rng, noise=NOISE):
 def pack_beat(pixels, high_bits=None):
     data = 0
     for lane, pixel in enumerate(pixels):
-        junk = high_bits[lane] if high_bits is not None else 0
+        junk = int(high_bits[lane]) if high_bits is not None else 0
         data |= ((junk << 12) | int(pixel)) << (16 * lane)
     return data
 
@@ -241,22 +241,37 @@ def wrap(text, width=100):
 
 def run_case(case):
     model = tld.Model(case.writes, case.taps)
-    return model.run(case.beats)
+    results = model.run(case.beats)
+    check_timing(case, results, model.merge)
+    return results
 
 
-def earliest_completion(results, width):
-    """Earliest completing pixel of any candidate in the frames after the first."""
-    earliest = None
-    for result in results[1:]:
-        for candidates in result.engine_candidates:
-            for candidate in candidates:
-                pixel = (candidate.cy + 4) * width + candidate.cx + 4
-                earliest = pixel if earliest is None else min(earliest, pixel)
-    return earliest
+def completion(candidate, width):
+    return (candidate.cy + 4) * width + candidate.cx + 4
 
 
-def largest_frame_list(results):
-    return max(len(candidates) for result in results for candidates in result.engine_candidates)
+def check_timing(case, results, merge):
+    """Hold the case to the timing that its expected lists assume."""
+    assert merge.deepest <= 6, f"{case.name}: a link queue reaches {merge.deepest} items"
+    if not case.exact:
+        return
+
+    for result in results:
+        lists = result.engine_candidates
+        everything = [c for candidates in lists for c in candidates]
+        drained = result.number == 0 or all(completion(c, case.width) >= SWEEP_WINDOW for c in everything)
+
+        # the previous sweep's backlog fits each engine FIFO
+        for candidates in lists:
+            early = [c for c in candidates if completion(c, case.width) < SWEEP_WINDOW]
+            assert result.number == 0 or len(early) <= 7, f"{case.name}: frame {result.number} backlog"
+
+        # engines meet only with equal candidates, or only after the backlog has drained
+        for a in everything:
+            for b in everything:
+                near = abs(a.cx - b.cx) <= 1 and abs(a.cy - b.cy) <= 1
+                if near and a.engine != b.engine and a.data() != b.data():
+                    assert drained, f"{case.name}: frame {result.number} depends on the merge order"
 
 
 def report(case, results):
@@ -329,7 +344,178 @@ def map_rate():
                 "depend on order.", width, height, writes, beats)
 
 
-CASE_BUILDERS = [workload, map_rate]
+def lamps_burst():
+    rng = np.random.default_rng(303)
+    width, height, frames = 256, 32, 8
+    engines = [EngineSetting(sigma=0.6, threshold=80), OFF, OFF, OFF]
+    writes = register_writes(width, height, engines, MapSetting(confirm_score=400, decay=2))
+
+    # tiles 0 to 3 share slot 0 across the banks, tiles 4, 8 and 12 fill word 0 of bank 0
+    colors = [RED_LAMP, AMBER_LAMP, WHITE_LAMP, RED_LAMP, RED_LAMP, WHITE_LAMP, AMBER_LAMP]
+    tiles = [0, 1, 2, 3, 4, 8, 12]
+    lamps = [Lamp(16 * tile + 7.6 + 0.3 * index, 9.6 + 0.4 * (index % 3), 7000, color, 0.7)
+             for index, (tile, color) in enumerate(zip(tiles, colors))]
+    beats = []
+    for frame in range(frames):
+        beats += frame_beats(render(width, height, lamps, rng))
+    return Case("lamps_burst", "Lamp burst: seven lamps confirm in every frame from the third on, four "
+                "of them in one sweep slot across the four banks and four in one word of bank 0 "
+                "(review row R3). One engine is enabled and no frame has more than seven "
+                "candidates, so the lamp stream may be held off at random and for long stretches and "
+                "every lamp still leaves in the listed order.", width, height, writes, beats)
+
+
+def halving():
+    rng = np.random.default_rng(404)
+    width, height, frames = 64, 32, 40
+    engines = [EngineSetting(sigma=0.6, threshold=80), OFF, OFF, OFF]
+    writes = register_writes(width, height, engines, MapSetting(confirm_score=900, decay=2),
+                             band_top=3)
+
+    lamp = Lamp(37.3, 17.6, 6500, WHITE_LAMP, 0.7)
+    beats = []
+    for frame in range(frames):
+        beats += frame_beats(render(width, height, [lamp], rng))
+    return Case("halving", "Record halving: one steady white lamp over 40 frames, so the sweep halves "
+                "hits, position sums and class counts every few frames once hits reaches 8, and the "
+                "centroid xsum/hits and ysum/hits stays at the lamp (review row R7). One engine.",
+                width, height, writes, beats)
+
+
+def duplicates():
+    rng = np.random.default_rng(505)
+    width, height, frames = 256, 48, 8
+    red_only = dict(t_red=6, t_amber=0, t_wlo=255, t_whi=0, t_bmax=8)
+    white_only = dict(t_red=0, t_amber=0, t_wlo=8, t_whi=28, t_bmax=8)
+    engines = [EngineSetting(sigma=0.6, threshold=60, **red_only),
+               EngineSetting(sigma=0.6, threshold=60, **red_only),
+               EngineSetting(sigma=0.6, threshold=60, **white_only), OFF]
+    writes = register_writes(width, height, engines, MapSetting(confirm_score=400, decay=2))
+
+    steady = [Lamp(40.4, 22.3, 6000, RED_LAMP, 0.6), Lamp(52.7, 22.6, 6000, RED_LAMP, 0.6),
+              Lamp(150.2, 34.8, 7000, RED_LAMP, 0.7), Lamp(210.6, 28.1, 5000, WHITE_LAMP, 0.7)]
+    beats = []
+    for frame in range(frames):
+        # red in even frames, white in odd ones, seen by engines 0 and 1 and then by engine 2
+        blinking = Lamp(100.3, 30.4, 7000, RED_LAMP if frame % 2 == 0 else WHITE_LAMP, 0.7)
+        beats += frame_beats(render(width, height, steady + [blinking], rng))
+    return Case("duplicates", "Duplicates across scales: engines 0 and 1 have the same settings and "
+                "keep only red peaks, so every candidate of one is a duplicate of the other's and it "
+                "does not matter which survives. Engine 2 has the same filters and keeps only white "
+                "peaks. The lamp at tile (6, 1) is red in even frames and white in odd ones, so it is "
+                "reported by engine 0 or 1 in one frame and by engine 2 in the next. It must not be "
+                "taken as a duplicate, because the history is cleared at every frame end, and it "
+                "confirms. The lamp stream must not be held off for long.", width, height, writes, beats)
+
+
+def glints():
+    rng = np.random.default_rng(606)
+    width, height, frames = 128, 64, 7
+    engines = [EngineSetting(sigma=0.6, threshold=80), OFF, OFF, OFF]
+    writes = register_writes(width, height, engines,
+                             MapSetting(confirm_score=300, confirm_frames=3, decay=2), band_top=16)
+
+    steady = Lamp(90.6, 44.2, 6500, RED_LAMP, 0.7)
+    above_band = Lamp(60.2, 9.7, 6500, WHITE_LAMP, 0.7)
+    glint_frames = {
+        1: [Lamp(20.0 + 4 * k, 22.0 + 5 * (k % 2), 9000, WHITE_LAMP, 0.5) for k in range(4)],
+        2: [Lamp(21.0 + 4 * k, 53.0 + 4 * (k % 2), 9000, AMBER_LAMP, 0.5) for k in range(3)],
+        4: [Lamp(20.0 + 4 * k, 22.0 + 5 * (k % 2), 9000, WHITE_LAMP, 0.5) for k in range(4)],
+    }
+    beats = []
+    for frame in range(frames):
+        lamps = [steady, above_band] + glint_frames.get(frame, [])
+        beats += frame_beats(render(width, height, lamps, rng))
+    return Case("glints", "Glints: three or four one-frame glints in one tile in frames 1, 2 and 4 give "
+                "high scores but a frame count of one, so they never confirm, while a steady lamp "
+                "confirms from the third frame. A lamp above the band is counted out of band in "
+                "every frame. One engine.", width, height, writes, beats)
+
+
+def broken_frame(raw, rng, short=None, long=None, cut=None, extra=None):
+    """Beats of one frame with the named errors: short=(line, beats), long=(line, extra beats),
+    cut=(line, beats) for an early frame start, extra=lines beyond H."""
+    beats = []
+    height, width = raw.shape
+    per_line = width // 4
+    for y in range(height + (extra or 0)):
+        row = raw[y % height]
+        count = per_line
+        if short and short[0] == y:
+            count = short[1]
+        if long and long[0] == y:
+            count = per_line + long[1]
+        if cut and cut[0] == y:
+            count = cut[1]
+        for beat in range(count):
+            if beat < per_line:
+                pixels = row[4 * beat:4 * beat + 4]
+            else:
+                pixels = [4095, 4095, 4095, 4095]
+            junk = rng.integers(0, 16, 4)
+            last = int(beat == count - 1) if not (cut and cut[0] == y) else 0
+            beats.append((int(y == 0 and beat == 0), last, pack_beat(pixels, junk)))
+        if cut and cut[0] == y:
+            break
+    return beats
+
+
+def errors():
+    rng = np.random.default_rng(707)
+    width, height = 64, 32
+    engines = [EngineSetting(sigma=0.6, threshold=100), OFF, OFF, OFF]
+    writes = register_writes(width, height, engines,
+                             MapSetting(confirm_score=300, confirm_frames=2, decay=2))
+
+    lamps = [Lamp(20.4, 12.3, 6000, RED_LAMP, 0.7), Lamp(44.6, 20.7, 6000, WHITE_LAMP, 0.7)]
+    late = Lamp(52.3, 26.2, 7000, AMBER_LAMP, 0.7)
+    def scene():
+        return render(width, height, lamps + [late], rng)
+
+    # beats before the first frame start are discarded
+    beats = [(0, int(k == 3), pack_beat([4095] * 4, rng.integers(0, 16, 4))) for k in range(6)]
+    beats += frame_beats(scene(), rng)
+    beats += broken_frame(scene(), rng, short=(20, 9))
+    beats += broken_frame(scene(), rng, long=(12, 3))
+    beats += broken_frame(scene(), rng, cut=(23, 7))
+    beats += broken_frame(scene(), rng, extra=3, short=(5, 15))
+    beats += frame_beats(scene(), rng)
+    beats += broken_frame(scene(), rng, short=(26, 4), long=(8, 1))
+    beats += frame_beats(scene(), rng)
+    return Case("errors", "Frame errors, with noise in bits 15:12 of every lane: beats before the "
+                "first frame start, a short line (frame 1), a long line (frame 2), an early frame "
+                "start in line 23 (frame 3), three lines beyond H with a short line inside the frame "
+                "(frame 4), and a short and a long line in one frame (frame 6). One engine.",
+                width, height, writes, beats)
+
+
+def overflow():
+    rng = np.random.default_rng(808)
+    width, height, frames = 128, 64, 4
+    engines = [EngineSetting(sigma=0.6, threshold=80), OFF, OFF, OFF]
+    writes = register_writes(width, height, engines,
+                             MapSetting(confirm_score=200, confirm_frames=1, decay=2))
+
+    lamps = []
+    for ty in range(4):
+        for tx in range(8):
+            if (tx + ty) % 4 != 3:
+                lamps.append(Lamp(16 * tx + 6.3 + (ty % 3), 16 * ty + 7.6 + (tx % 2), 6000,
+                                  (RED_LAMP, AMBER_LAMP, WHITE_LAMP)[(tx + ty) % 3], 0.7))
+    beats = []
+    for frame in range(frames):
+        beats += frame_beats(render(width, height, lamps, rng))
+    return Case("overflow", "FIFO overflow: about 24 lamps, each confirming in its first frame. Every "
+                "frame's sweep then fills the lamp FIFO, and the next frame's early candidates wait at "
+                "the map and overflow engine 0's FIFO, most of all with the lamp stream held off "
+                "(review row R8). Which candidates are dropped depends on timing. Exact: the number of "
+                "frames and summary beats, frame numbers and flags, duplicates and out-of-band zero, "
+                "and per frame SNAP_CANDIDATES + SNAP_DROPS0 equal to engine 0's candidates of that "
+                "frame in engines.hex, SNAP_LAMPS equal to the lamp beats of that frame. Frame 0 is "
+                "exact in full.", width, height, writes, beats, exact=False)
+
+
+CASE_BUILDERS = [workload, map_rate, lamps_burst, halving, duplicates, glints, errors, overflow]
 
 
 def main():

@@ -346,6 +346,7 @@ class Merge:
     def __init__(self):
         self.pointer = 0
         self.history = []
+        self.deepest = 0
 
     def is_duplicate(self, candidate):
         for hx, hy, engine in self.history:
@@ -374,6 +375,10 @@ class Merge:
             if not ready:
                 cycle = min(queues[e][heads[e]][0] for e in range(ENGINES) if heads[e] < len(queues[e]))
                 continue
+
+            for e in ready:
+                waiting = sum(1 for arrival, _ in queues[e][heads[e]:] if arrival <= cycle)
+                self.deepest = max(self.deepest, waiting)
 
             # first ready link at or after the pointer
             link = min(ready, key=lambda e: (e - self.pointer) % ENGINES)
