@@ -71,6 +71,12 @@ module accumulation_map (
   wire        bank_full;
   wire [3:0]  push;
 
+  wire        threshold_start;
+  wire [16:0] prune_threshold;
+  wire [16:0] confirm_threshold;
+  wire        prune_ready;
+  wire        confirm_ready;
+
   wire [3:0]  full;
   wire [3:0]  bank_idle;
   wire        banks_idle;
@@ -177,31 +183,54 @@ module accumulation_map (
       localparam [1:0] BANK = b;
 
       map_bank u_bank (
-        .clk_core       (clk_core),
-        .rst_n          (rst_n),
-        .odd_cycle      (odd_cycle),
-        .push           (push[b]),
-        .push_data      (entry),
-        .full           (full[b]),
-        .take_updates   (take_updates),
-        .sweep_issue    (sweep_issue[b]),
-        .clear_issue    (clear_issue),
-        .step_word      (step_index[10:2]),
-        .step_lane      (step_index[1:0]),
-        .decay          (decay),
-        .prune_score    (prune_score),
-        .max_age        (max_age),
-        .confirm_score  (confirm_score),
-        .confirm_frames (confirm_frames),
-        .lamp_valid     (lamp_valid[b]),
-        .lamp_record    (lamp_record[64*b+63:64*b]),
-        .idle           (bank_idle[b])
+        .clk_core          (clk_core),
+        .rst_n             (rst_n),
+        .odd_cycle         (odd_cycle),
+        .push              (push[b]),
+        .push_data         (entry),
+        .full              (full[b]),
+        .take_updates      (take_updates),
+        .sweep_issue       (sweep_issue[b]),
+        .clear_issue       (clear_issue),
+        .step_word         (step_index[10:2]),
+        .step_lane         (step_index[1:0]),
+        .decay             (decay),
+        .prune_threshold   (prune_threshold),
+        .max_age           (max_age),
+        .confirm_threshold (confirm_threshold),
+        .confirm_frames    (confirm_frames),
+        .lamp_valid        (lamp_valid[b]),
+        .lamp_record       (lamp_record[64*b+63:64*b]),
+        .idle              (bank_idle[b])
       );
 
       assign sweep_issue[b] = slot_issue & ({step_tx_quarter, BANK} < tile_columns);
       assign lamp_write[77*b+76:77*b] = {slot_ty[4], slot_tx_quarter[4], BANK, lamp_record[64*b+63:64*b]};
     end
   endgenerate
+
+  // score thresholds of the sweep, found again at every frame marker
+  assign threshold_start = head_pop & head_marker;
+
+  map_threshold u_prune_threshold (
+    .clk_core  (clk_core),
+    .rst_n     (rst_n),
+    .start     (threshold_start),
+    .decay     (decay),
+    .target    (prune_score),
+    .threshold (prune_threshold),
+    .ready     (prune_ready)
+  );
+
+  map_threshold u_confirm_threshold (
+    .clk_core  (clk_core),
+    .rst_n     (rst_n),
+    .start     (threshold_start),
+    .decay     (decay),
+    .target    (confirm_score),
+    .threshold (confirm_threshold),
+    .ready     (confirm_ready)
+  );
 
   // sequencing of clear, intake, drain, sweep and summary
   assign tile_columns = frame_width[11:4] + {7'd0, frame_width[3:0] != 4'd0};
@@ -237,7 +266,7 @@ module accumulation_map (
           end
         end
         STATE_DRAIN: begin
-          if (banks_idle) begin
+          if (banks_idle && prune_ready && confirm_ready) begin
             state <= STATE_SWEEP;
           end
         end

@@ -22,8 +22,6 @@ module lamp_fifo (
   output         empty
 );
 
-  // entry: summary flag, ty, tx, record or lamp count
-  reg  [77:0] entry [0:15];
   reg  [3:0]  write_pointer;
   reg  [3:0]  read_pointer;
   reg  [4:0]  used;
@@ -33,6 +31,7 @@ module lamp_fifo (
   wire [3:0]  position [0:3];
   wire [2:0]  write_count;
   wire        read;
+  wire [77:0] column_head [0:3];
 
   reg         out_valid;
   reg  [63:0] out_record;
@@ -70,6 +69,9 @@ module lamp_fifo (
       wire [1:0]  row;
       wire        load;
 
+      // entry: summary flag, ty, tx, record or lamp count
+      reg  [77:0] stored [0:3];
+
       assign source[0] = port_valid[0] & (position[0][1:0] == COLUMN);
       assign source[1] = port_valid[1] & (position[1][1:0] == COLUMN);
       assign source[2] = port_valid[2] & (position[2][1:0] == COLUMN);
@@ -88,9 +90,11 @@ module lamp_fifo (
 
       always @(posedge clk_core) begin
         if (load) begin
-          entry[{row, COLUMN}] <= data;
+          stored[row] <= data;
         end
       end
+
+      assign column_head[c] = stored[read_pointer[3:2]];
     end
   endgenerate
 
@@ -113,7 +117,7 @@ module lamp_fifo (
   assign empty = (used == 5'd0) & ~out_valid;
 
   // stream register
-  assign head = entry[read_pointer];
+  assign head = column_head[read_pointer[1:0]];
   assign head_red = head[48:45];
   assign head_amber = head[52:49];
   assign head_white = head[56:53];

@@ -23,9 +23,9 @@ module map_bank (
   input  [1:0]   step_lane,
 
   input  [2:0]   decay,
-  input  [15:0]  prune_score,
+  input  [16:0]  prune_threshold,
   input  [3:0]   max_age,
-  input  [15:0]  confirm_score,
+  input  [16:0]  confirm_threshold,
   input  [2:0]   confirm_frames,
 
   output         lamp_valid,
@@ -64,6 +64,11 @@ module map_bank (
   reg         select_write;
   reg         select_low;
   reg         select_high;
+  reg  [3:0]  pick_write;
+  reg  [3:0]  pick_low;
+  reg  [3:0]  pick_high;
+  wire        hold_write;
+  wire [3:0]  fetch_lane_bit;
   reg  [255:0] data_low;
   reg  [255:0] data_high;
   wire [255:0] base_word;
@@ -155,38 +160,57 @@ module map_bank (
     end
   end
 
+  // With no operation in cycle 3 the write register selects itself, so it holds its word.
+  assign hold_write = ~fetch_valid | (~fetch_clear & fetch_forward);
+  assign fetch_lane_bit = fetch_valid ? (4'd1 << fetch_lane) : 4'd0;
+
   always @(posedge clk_core) begin
     modify_sweep <= fetch_sweep;
     modify_word <= fetch_word;
-    modify_lane <= 4'd1 << fetch_lane;
+    modify_lane <= fetch_lane_bit;
     modify_addend <= fetch_addend;
-    select_write <= fetch_valid & ~fetch_clear & fetch_forward;
+    select_write <= hold_write;
     select_low <= fetch_valid & ~fetch_clear & ~fetch_forward & ~fetch_word[8];
     select_high <= fetch_valid & ~fetch_clear & ~fetch_forward & fetch_word[8];
+  end
+
+  // record selects, one per source and lane, to keep the record path short
+  always @(posedge clk_core) begin
+    pick_write <= (fetch_valid & ~fetch_clear & fetch_forward) ? fetch_lane_bit : 4'd0;
+    pick_low <= (fetch_valid & ~fetch_clear & ~fetch_forward & ~fetch_word[8]) ? fetch_lane_bit : 4'd0;
+    pick_high <= (fetch_valid & ~fetch_clear & ~fetch_forward & fetch_word[8]) ? fetch_lane_bit : 4'd0;
   end
 
   // cycle 3: forwarding mux, lane select, record update
   assign base_word = ({256{select_write}} & write_data) | ({256{select_low}} & data_low) | ({256{select_high}} & data_high);
 
-  assign base_record = ({64{modify_lane[0]}} & base_word[63:0])
-                     | ({64{modify_lane[1]}} & base_word[127:64])
-                     | ({64{modify_lane[2]}} & base_word[191:128])
-                     | ({64{modify_lane[3]}} & base_word[255:192]);
+  assign base_record = ({64{pick_write[0]}} & write_data[63:0])
+                     | ({64{pick_write[1]}} & write_data[127:64])
+                     | ({64{pick_write[2]}} & write_data[191:128])
+                     | ({64{pick_write[3]}} & write_data[255:192])
+                     | ({64{pick_low[0]}} & data_low[63:0])
+                     | ({64{pick_low[1]}} & data_low[127:64])
+                     | ({64{pick_low[2]}} & data_low[191:128])
+                     | ({64{pick_low[3]}} & data_low[255:192])
+                     | ({64{pick_high[0]}} & data_high[63:0])
+                     | ({64{pick_high[1]}} & data_high[127:64])
+                     | ({64{pick_high[2]}} & data_high[191:128])
+                     | ({64{pick_high[3]}} & data_high[255:192]);
 
   map_record_update u_update (
-    .sweep          (modify_sweep),
-    .record         (base_record),
-    .add_score      (modify_addend[31:16]),
-    .add_x          (modify_addend[15:9]),
-    .add_y          (modify_addend[8:2]),
-    .add_class      (modify_addend[1:0]),
-    .decay          (decay),
-    .prune_score    (prune_score),
-    .max_age        (max_age),
-    .confirm_score  (confirm_score),
-    .confirm_frames (confirm_frames),
-    .result         (new_record),
-    .confirm        (confirm)
+    .sweep             (modify_sweep),
+    .record            (base_record),
+    .add_score         (modify_addend[31:16]),
+    .add_x             (modify_addend[15:9]),
+    .add_y             (modify_addend[8:2]),
+    .add_class         (modify_addend[1:0]),
+    .decay             (decay),
+    .prune_threshold   (prune_threshold),
+    .max_age           (max_age),
+    .confirm_threshold (confirm_threshold),
+    .confirm_frames    (confirm_frames),
+    .result            (new_record),
+    .confirm           (confirm)
   );
 
   assign new_word[63:0] = modify_lane[0] ? new_record : base_word[63:0];
@@ -204,11 +228,13 @@ module map_bank (
     end
   end
 
-  // The write word is held between operations, because the next one may forward it.
+  always @(posedge clk_core) begin
+    write_data <= new_word;
+  end
+
   always @(posedge clk_core) begin
     if (modify_valid) begin
       write_word <= modify_word;
-      write_data <= new_word;
     end
   end
 

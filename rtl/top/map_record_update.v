@@ -1,4 +1,7 @@
 // New value of one map record, for a candidate update or a sweep step
+//
+// The sweep compares the score before its decay with thresholds that the map has translated
+// into that domain, so the compares run beside the decay instead of after it.
 
 module map_record_update (
   input         sweep,
@@ -10,9 +13,9 @@ module map_record_update (
   input  [1:0]  add_class,
 
   input  [2:0]  decay,
-  input  [15:0] prune_score,
+  input  [16:0] prune_threshold,
   input  [3:0]  max_age,
-  input  [15:0] confirm_score,
+  input  [16:0] confirm_threshold,
   input  [2:0]  confirm_frames,
 
   output [63:0] result,
@@ -84,8 +87,8 @@ module map_record_update (
   assign sweep_age = (age == 4'd15) ? age : age + 4'd1;
   assign decay_step = (decay == 3'd0) ? 16'd0 : (score >> decay);
   assign sweep_score = score - decay_step;
-  assign prune = (sweep_score < prune_score) | (sweep_age > max_age);
-  assign sweep_confirm = ~prune & hit & (sweep_score >= confirm_score) & (sweep_frames >= confirm_frames);
+  assign prune = ({1'b0, score} < prune_threshold) | (sweep_age > max_age);
+  assign sweep_confirm = ~prune & hit & ({1'b0, score} >= confirm_threshold) & (sweep_frames >= confirm_frames);
 
   assign sweep_record[15:0] = sweep_score;
   assign sweep_record[20:16] = halve ? {1'b0, hits[4:1]} : hits;

@@ -8,21 +8,17 @@ module merge_near (
   output        near
 );
 
-  wire [12:0] x_low;
-  wire [12:0] x_high;
-  wire [12:0] y_low;
-  wire [12:0] y_high;
-  wire        near_x;
-  wire        near_y;
+  wire [12:0] offset_x;
+  wire [12:0] offset_y;
+  wire [12:0] shifted_x;
+  wire [12:0] shifted_y;
 
-  // Neighbours are formed in 13 bits, so 0 and 4095 do not wrap onto a match.
-  assign x_low = {1'b0, a_x} - 13'd1;
-  assign x_high = {1'b0, a_x} + 13'd1;
-  assign y_low = {1'b0, a_y} - 13'd1;
-  assign y_high = {1'b0, a_y} + 13'd1;
+  // |b - a| <= 1 exactly when b - a + 1 is 0, 1 or 2 in 13 bits
+  assign offset_x = 13'd1 - {1'b0, a_x};
+  assign offset_y = 13'd1 - {1'b0, a_y};
+  assign shifted_x = {1'b0, b_x} + offset_x;
+  assign shifted_y = {1'b0, b_y} + offset_y;
 
-  assign near_x = ({1'b0, b_x} == x_low) | (b_x == a_x) | ({1'b0, b_x} == x_high);
-  assign near_y = ({1'b0, b_y} == y_low) | (b_y == a_y) | ({1'b0, b_y} == y_high);
-  assign near = near_x & near_y;
+  assign near = (shifted_x[12:2] == 11'd0) & ~(shifted_x[1] & shifted_x[0]) & (shifted_y[12:2] == 11'd0) & ~(shifted_y[1] & shifted_y[0]);
 
 endmodule
