@@ -27,6 +27,7 @@ rtl/top/merge_skid.v
 rtl/top/merge_history.v
 rtl/top/merge.v
 rtl/top/map_queue.v
+rtl/top/map_threshold.v
 rtl/top/map_record_update.v
 rtl/top/map_bank.v
 rtl/top/lamp_fifo.v

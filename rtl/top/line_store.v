@@ -34,7 +34,7 @@ module line_store (
 
   wire        pixel_valid;
   wire [11:0] pixel_value;
-  wire [1:0]  pixel_phase;
+  wire [9:0]  pixel_gain;
   wire        pixel_sof;
   wire        pixel_sol;
   wire        pixel_eof;
@@ -56,12 +56,13 @@ module line_store (
     .raw_tready       (raw_tready),
     .frame_width      (frame_width),
     .frame_height     (frame_height),
+    .wb_gains         (wb_gains),
     .config_valid     (config_valid),
     .hold_frame_start (hold_frame_start),
     .markers_in       (markers_in),
     .pixel_valid      (pixel_valid),
     .pixel_value      (pixel_value),
-    .pixel_phase      (pixel_phase),
+    .pixel_gain       (pixel_gain),
     .pixel_sof        (pixel_sof),
     .pixel_sol        (pixel_sol),
     .pixel_eof        (pixel_eof),
@@ -77,8 +78,7 @@ module line_store (
   white_balance u_white_balance (
     .clk_core    (clk_core),
     .pixel_value (pixel_value),
-    .pixel_phase (pixel_phase),
-    .gains       (wb_gains),
+    .pixel_gain  (pixel_gain),
     .balanced    (balanced)
   );
 

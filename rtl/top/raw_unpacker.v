@@ -18,13 +18,14 @@ module raw_unpacker (
 
   input  wire [11:0] frame_width,
   input  wire [11:0] frame_height,
+  input  wire [39:0] wb_gains,
   input  wire        config_valid,
   input  wire        hold_frame_start,
   input  wire        markers_in,
 
   output reg         pixel_valid,
   output reg  [11:0] pixel_value,
-  output reg  [1:0]  pixel_phase,
+  output reg  [9:0]  pixel_gain,
   output reg         pixel_sof,
   output reg         pixel_sol,
   output reg         pixel_eof,
@@ -57,8 +58,12 @@ module raw_unpacker (
   reg  [10:0] x_word;
   reg  [11:0] y;
   reg  [2:0]  rows;
-  reg  [11:0] last_x;
-  reg  [11:0] last_y;
+  reg  [11:0] third_last_x;
+  reg  [11:0] third_last_y;
+  reg         x_last;
+  reg         x_second_last;
+  reg         y_last;
+  reg         y_second_last;
   reg  [2:0]  flags_frame;
 
   wire        take;
@@ -82,6 +87,7 @@ module raw_unpacker (
   wire        beat_done;
   wire        short_line;
   wire        long_line;
+  reg  [9:0]  gain;
 
   // next state
   reg         beat_valid_next;
@@ -97,6 +103,10 @@ module raw_unpacker (
   reg  [10:0] x_word_next;
   reg  [11:0] y_next;
   reg  [2:0]  rows_next;
+  reg         x_last_next;
+  reg         x_second_last_next;
+  reg         y_last_next;
+  reg         y_second_last_next;
   reg         markers_done_next;
 
   wire        release_next;
@@ -125,8 +135,8 @@ module raw_unpacker (
   assign pixel_now = issue_beat | fill;
   assign lane = beat_busy ? beat_lane : 2'd0;
   assign lane_pixel = beat_pixels[12*lane +: 12];
-  assign line_end = (x == last_x);
-  assign frame_end = line_end & ((y == last_y) | (fill & fill_ends_frame));
+  assign line_end = x_last;
+  assign frame_end = line_end & (y_last | (fill & fill_ends_frame));
   assign lane_final = (lane == 2'd3);
   assign beat_done = (issue_beat | drop_lane) & lane_final;
   assign short_line = issue_beat & lane_final & beat_last & ~line_end;
@@ -147,6 +157,10 @@ module raw_unpacker (
     x_word_next = x_word;
     y_next = y;
     rows_next = rows;
+    x_last_next = x_last;
+    x_second_last_next = x_second_last;
+    y_last_next = y_last;
+    y_second_last_next = y_second_last;
     markers_done_next = markers_done;
 
     if (class_any) begin
@@ -189,26 +203,35 @@ module raw_unpacker (
       long_discard_next = 1'b1;
     end
 
-    // position
+    // Position. The last and second-last flags stand for compares of x and y with the frame
+    // size, which would otherwise sit in the path to raw_tready.
     if (pixel_now) begin
       if (line_end) begin
         x_next = 12'd0;
         x_lane_next = 2'd0;
         x_word_next = 11'd0;
+        x_last_next = 1'b0;
+        x_second_last_next = 1'b0;
         fill_next = 1'b0;
         if (frame_end) begin
           y_next = 12'd0;
           rows_next = 3'd0;
+          y_last_next = 1'b0;
+          y_second_last_next = 1'b0;
           in_frame_next = 1'b0;
           fill_ends_frame_next = 1'b0;
         end else begin
           y_next = y + 12'd1;
+          y_last_next = y_second_last;
+          y_second_last_next = (y == third_last_y);
           if (rows != 3'd6) begin
             rows_next = rows + 3'd1;
           end
         end
       end else begin
         x_next = x + 12'd1;
+        x_last_next = x_second_last;
+        x_second_last_next = (x == third_last_x);
         if (x_lane == 2'd2) begin
           x_lane_next = 2'd0;
           x_word_next = x_word + 11'd1;
@@ -224,11 +247,11 @@ module raw_unpacker (
   // beat that lands must either continue the frame or be allowed to start one.
   assign pixel_lane3_next = beat_busy_next & ~beat_discard_next & (beat_lane_next == 2'd3);
   assign release_next = ~beat_valid_next
-                      | (beat_busy_next & (beat_lane_next == 2'd3) & ~(pixel_lane3_next & beat_last & (x_next != last_x)));
-  assign fill_clear_next = ~fill_next | (x_next == last_x);
-  assign frame_end_next = (x_next == last_x)
-                        & ((fill_next & ((y_next == last_y) | fill_ends_frame_next)) | (pixel_lane3_next & (y_next == last_y)));
-  assign long_after_next = long_discard_next | (pixel_lane3_next & (x_next == last_x) & ~beat_last);
+                      | (beat_busy_next & (beat_lane_next == 2'd3) & ~(pixel_lane3_next & beat_last & ~x_last_next));
+  assign fill_clear_next = ~fill_next | x_last_next;
+  assign frame_end_next = x_last_next
+                        & ((fill_next & (y_last_next | fill_ends_frame_next)) | (pixel_lane3_next & y_last_next));
+  assign long_after_next = long_discard_next | (pixel_lane3_next & x_last_next & ~beat_last);
   assign want_next = (in_frame_next & ~frame_end_next) | long_after_next | (markers_done_next & ~hold_frame_start);
 
   // sequencer registers
@@ -248,6 +271,10 @@ module raw_unpacker (
       x_word <= 11'd0;
       y <= 12'd0;
       rows <= 3'd0;
+      x_last <= 1'b0;
+      x_second_last <= 1'b0;
+      y_last <= 1'b0;
+      y_second_last <= 1'b0;
       markers_done <= 1'b1;
     end else begin
       raw_tready <= ~take & release_next & fill_clear_next & want_next;
@@ -264,23 +291,29 @@ module raw_unpacker (
       x_word <= x_word_next;
       y <= y_next;
       rows <= rows_next;
+      x_last <= x_last_next;
+      x_second_last <= x_second_last_next;
+      y_last <= y_last_next;
+      y_second_last <= y_second_last_next;
       markers_done <= markers_done_next;
     end
   end
 
-  // beat data
+  // Beat data load whenever ready is high, valid or not, so that raw_tvalid reaches only the
+  // few control flops.
   always @(posedge clk_core) begin
-    if (take) begin
+    if (raw_tready) begin
       beat_pixels <= {raw_tdata[59:48], raw_tdata[43:32], raw_tdata[27:16], raw_tdata[11:0]};
       beat_last <= raw_tlast;
       beat_user <= raw_tuser;
     end
   end
 
-  // frame size, stable between commits
+  // Frame size, stable between commits. Both flags are low at x = 0 and y = 0 for any
+  // size of at least 16, so a new size needs no other update.
   always @(posedge clk_core) begin
-    last_x <= frame_width - 12'd1;
-    last_y <= frame_height - 12'd1;
+    third_last_x <= frame_width - 12'd3;
+    third_last_y <= frame_height - 12'd3;
   end
 
   // frame error flags
@@ -298,6 +331,16 @@ module raw_unpacker (
     end
   end
 
+  // gain of the Bayer phase
+  always @(*) begin
+    case ({y[0], x[0]})
+      2'd0: gain = wb_gains[9:0];
+      2'd1: gain = wb_gains[19:10];
+      2'd2: gain = wb_gains[29:20];
+      default: gain = wb_gains[39:30];
+    endcase
+  end
+
   // issued pixel
   always @(posedge clk_core) begin
     if (!rst_n) begin
@@ -309,7 +352,7 @@ module raw_unpacker (
 
   always @(posedge clk_core) begin
     pixel_value <= fill ? 12'd0 : lane_pixel;
-    pixel_phase <= {y[0], x[0]};
+    pixel_gain <= gain;
     pixel_sof <= (x == 12'd0) & (y == 12'd0);
     pixel_sol <= (x == 12'd0);
     pixel_eof <= frame_end;

@@ -44,6 +44,7 @@ module row_store (
   wire [2:0]  push_macro;
   wire [10:0] push_address;
   wire [38:0] push_data;
+  wire [5:0]  write_select;
 
   // macro inputs
   reg         read_enable;
@@ -86,10 +87,7 @@ module row_store (
 
   // column assembly
   reg  [12:0] lane_value [0:5];
-  reg  [90:0] column;
-  reg  [3:0]  slot;
-  integer     m;
-  integer     r;
+  wire [90:0] column;
 
   genvar      g;
 
@@ -109,15 +107,19 @@ module row_store (
   assign read_now = issue_valid & (issue_lane == 2'd0);
   assign pop = (queue_count != 2'd0) & ~read_now;
 
+  generate
+    for (g = 0; g < 6; g = g + 1) begin : select
+      assign write_select[g] = (queue_macro[0] == g);
+    end
+  endgenerate
+
   always @(posedge clk_core) begin
     if (!rst_n) begin
       read_enable <= 1'b0;
       write_enable <= 6'd0;
     end else begin
       read_enable <= read_now;
-      for (m = 0; m < 6; m = m + 1) begin
-        write_enable[m] <= pop & (queue_macro[0] == m);
-      end
+      write_enable <= {6{pop}} & write_select;
     end
   end
 
@@ -155,13 +157,15 @@ module row_store (
     end
   end
 
-  always @(posedge clk_core) begin
-    if (read_returned) begin
-      for (m = 0; m < 6; m = m + 1) begin
-        word[m] <= read_data[m];
+  generate
+    for (g = 0; g < 6; g = g + 1) begin : returned
+      always @(posedge clk_core) begin
+        if (read_returned) begin
+          word[g] <= read_data[g];
+        end
       end
     end
-  end
+  endgenerate
 
   // pipeline control
   always @(posedge clk_core) begin
@@ -248,27 +252,28 @@ module row_store (
 
   // Rows above the frame come from macros that hold another frame's rows or nothing at all,
   // so they are forced to zero here rather than cleared in the macros.
-  always @(*) begin
-    for (m = 0; m < 6; m = m + 1) begin
-      case (d_lane)
-        2'd0: lane_value[m] = word[m][12:0];
-        2'd1: lane_value[m] = word[m][25:13];
-        default: lane_value[m] = word[m][38:26];
-      endcase
-    end
-    for (r = 0; r < 6; r = r + 1) begin
-      slot = {1'b0, d_base} + r;
-      if (slot >= 4'd6) begin
-        slot = slot - 4'd6;
-      end
-      if (r + d_rows >= 6) begin
-        column[13*r +: 13] = lane_value[slot];
-      end else begin
-        column[13*r +: 13] = 13'd0;
+  generate
+    for (g = 0; g < 6; g = g + 1) begin : lane
+      always @(*) begin
+        case (d_lane)
+          2'd0: lane_value[g] = word[g][12:0];
+          2'd1: lane_value[g] = word[g][25:13];
+          default: lane_value[g] = word[g][38:26];
+        endcase
       end
     end
-    column[90:78] = d_pixel;
-  end
+
+    for (g = 0; g < 6; g = g + 1) begin : rotate
+      wire [3:0] sum;
+      wire [2:0] slot;
+
+      assign sum = {1'b0, d_base} + g;
+      assign slot = (sum >= 4'd6) ? sum - 4'd6 : sum;
+      assign column[13 * g +: 13] = (d_rows >= 6 - g) ? lane_value[slot] : 13'd0;
+    end
+  endgenerate
+
+  assign column[90:78] = d_pixel;
 
   // column register
   always @(posedge clk_core) begin

@@ -1,39 +1,29 @@
 // White balance by Bayer phase, in two stages
 //
-// The 12x10 product is split at gain bit 5 into two partial products, which are summed with
-// the rounding constant and saturated to 13 bits in the second stage.
+// The 12x10 product is split at gain bits 4 and 7 into three partial products, which the
+// second stage sums with the rounding constant before saturating to 13 bits.
 
 module white_balance (
   input  wire        clk_core,
   input  wire [11:0] pixel_value,
-  input  wire [1:0]  pixel_phase,
-  input  wire [39:0] gains,
+  input  wire [9:0]  pixel_gain,
   output reg  [12:0] balanced
 );
 
-  reg  [9:0]  gain;
-  reg  [16:0] product_low;
-  reg  [16:0] product_high;
+  reg  [15:0] product_low;
+  reg  [14:0] product_middle;
+  reg  [14:0] product_high;
   wire [22:0] sum;
-
-  // gain of the phase
-  always @(*) begin
-    case (pixel_phase)
-      2'd0: gain = gains[9:0];
-      2'd1: gain = gains[19:10];
-      2'd2: gain = gains[29:20];
-      default: gain = gains[39:30];
-    endcase
-  end
 
   // partial products
   always @(posedge clk_core) begin
-    product_low <= pixel_value * gain[4:0];
-    product_high <= pixel_value * gain[9:5];
+    product_low <= pixel_value * pixel_gain[3:0];
+    product_middle <= pixel_value * pixel_gain[6:4];
+    product_high <= pixel_value * pixel_gain[9:7];
   end
 
   // round and saturate
-  assign sum = {6'd0, product_low} + {1'b0, product_high, 5'd0} + 23'd128;
+  assign sum = {7'd0, product_low} + {4'd0, product_middle, 4'd0} + {1'b0, product_high, 7'd0} + 23'd128;
 
   always @(posedge clk_core) begin
     if (sum[22:21] != 2'd0) begin
