@@ -75,8 +75,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 
 # Hold
-# Hold inside the engine reads 4 to 6 ps worse in flat timing than alone, and
-# the DoG buffers need 50 ps of hold on every input.
+# Hold inside a block reads 4 to 6 ps worse in flat timing than alone, so the
+# engine repairs hold with 10 ps to spare (ps, the libraries' unit).
 export HOLD_SLACK_MARGIN = 10
 
 # Reports
