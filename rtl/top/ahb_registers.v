@@ -1,8 +1,9 @@
 // AHB-Lite register file
 //
-// Transfers are decoded in the address phase, where every ERROR is decided, and writes are
-// taken from ahb_hwdata into a write register and applied one cycle after their data phase.
-// A read in the following transfer therefore still sees the old value. The configuration
+// Transfers are decoded in the address phase, where every ERROR is decided and a read turns
+// into one-hot selects for the read mux, and writes are taken from ahb_hwdata into a write
+// register and applied one cycle after their data phase. A read in the following transfer
+// therefore still sees the old value. The configuration
 // stays here, held stable by the commit handshake while the core copies it, and the snapshot
 // arrives from the core through a holding register.
 
@@ -33,7 +34,7 @@ module ahb_registers (
   output reg  [3:0]   max_age,
   output reg  [2:0]   decay,
   output reg          commit_clear,
-  input  wire [4:0]   load_word,
+  input  wire [31:0]  load_select,
   output wire [127:0] load_data,
 
   output reg          commit_request,
@@ -54,18 +55,9 @@ module ahb_registers (
   localparam [9:0] ADDRESS_IRQ_ENABLE       = 10'h004;
   localparam [9:0] ADDRESS_FRAME_SIZE       = 10'h008;
   localparam [9:0] ADDRESS_BAND_TOP         = 10'h009;
-  localparam [9:0] ADDRESS_WB_GAIN_A        = 10'h00A;
-  localparam [9:0] ADDRESS_WB_GAIN_B        = 10'h00B;
   localparam [9:0] ADDRESS_MAP_CONFIRM      = 10'h00C;
   localparam [9:0] ADDRESS_MAP_PRUNE        = 10'h00D;
   localparam [9:0] ADDRESS_SNAP_FRAME       = 10'h010;
-  localparam [9:0] ADDRESS_SNAP_CANDIDATES  = 10'h011;
-  localparam [9:0] ADDRESS_SNAP_DUPLICATES  = 10'h012;
-  localparam [9:0] ADDRESS_SNAP_OUT_OF_BAND = 10'h013;
-  localparam [9:0] ADDRESS_SNAP_LAMPS       = 10'h014;
-  localparam [9:0] ADDRESS_SNAP_DROPS0      = 10'h015;
-  localparam [9:0] ADDRESS_SNAP_DROPS1      = 10'h016;
-  localparam [9:0] ADDRESS_SNAP_DROPS2      = 10'h017;
   localparam [9:0] ADDRESS_SNAP_DROPS3      = 10'h018;
   localparam [31:0] IDENTIFIER              = 32'h544C4401;
 
@@ -83,13 +75,18 @@ module ahb_registers (
   wire        error;
 
   // data phase and write stage
-  reg         data_read;
+  wire        read_accept;
+  reg  [3:0]  read_engine;
+  reg  [31:0] read_word;
+  reg  [24:0] read_top;
+  wire [31:0] top_value [0:24];
+  reg  [31:0] read_value;
+  integer     i;
   reg         data_write;
   reg  [9:0]  data_address;
   reg         write_valid;
   reg  [9:0]  write_address;
   reg  [31:0] write_data;
-  reg  [31:0] read_value;
   wire [31:0] engine_read_data [0:3];
 
   // control and status
@@ -148,13 +145,15 @@ module ahb_registers (
   // transfer registers
   always @(posedge hclk) begin
     if (!hresetn) begin
-      data_read <= 1'b0;
+      read_engine <= 4'd0;
+      read_top <= 25'd0;
       data_write <= 1'b0;
       ahb_hreadyout <= 1'b1;
       ahb_hresp <= 1'b0;
       write_valid <= 1'b0;
     end else begin
-      data_read <= access & ~error & ~ahb_hwrite;
+      read_engine <= {4{read_accept & (ahb_haddr[11:10] == 2'b01)}} & (4'd1 << ahb_haddr[9:8]);
+      read_top <= {25{read_accept & (ahb_haddr[11:7] == 5'd0)}} & (25'd1 << address[4:0]);
       data_write <= access & ~error & ahb_hwrite;
       ahb_hreadyout <= ~error;
       ahb_hresp <= error | ~ahb_hreadyout;
@@ -162,9 +161,12 @@ module ahb_registers (
     end
   end
 
+  assign read_accept = access & ~error & ~ahb_hwrite;
+
   always @(posedge hclk) begin
     if (access) begin
       data_address <= address;
+      read_word <= 32'd1 << ahb_haddr[6:2];
     end
     if (data_write) begin
       write_address <= data_address;
@@ -304,9 +306,9 @@ module ahb_registers (
         .write_valid (write_valid & (write_address[9:8] == 2'b01) & (write_address[7:6] == g)),
         .write_word  (write_address[4:0]),
         .write_data  (write_data),
-        .read_word   (data_address[4:0]),
+        .read_select (read_word),
         .read_data   (engine_read_data[g]),
-        .load_word   (load_word),
+        .load_select (load_select),
         .load_data   (load_data[32 * g +: 32])
       );
     end
@@ -412,38 +414,43 @@ module ahb_registers (
     end
   end
 
-  // read mux on the registered address
+  // read mux on the registered selects
+  assign top_value[0] = IDENTIFIER;
+  assign top_value[1] = {30'd0, clear, pending};
+  assign top_value[2] = {29'd0, config_valid_sync, snapshot_valid, pending};
+  assign top_value[3] = {27'd0, irq_status};
+  assign top_value[4] = {27'd0, irq_enable};
+  assign top_value[5] = 32'd0;
+  assign top_value[6] = 32'd0;
+  assign top_value[7] = 32'd0;
+  assign top_value[8] = {4'd0, frame_height, 4'd0, frame_width};
+  assign top_value[9] = {20'd0, band_top};
+  assign top_value[10] = {6'd0, gain_phase1, 6'd0, gain_phase0};
+  assign top_value[11] = {6'd0, gain_phase3, 6'd0, gain_phase2};
+  assign top_value[12] = {13'd0, confirm_frames, confirm_score};
+  assign top_value[13] = {5'd0, decay, 4'd0, max_age, prune_score};
+  assign top_value[14] = 32'd0;
+  assign top_value[15] = 32'd0;
+  assign top_value[16] = {12'd0, snapshot[19:0]};
+  assign top_value[17] = {16'd0, snapshot[35:20]};
+  assign top_value[18] = {16'd0, snapshot[51:36]};
+  assign top_value[19] = {16'd0, snapshot[67:52]};
+  assign top_value[20] = {16'd0, snapshot[83:68]};
+  assign top_value[21] = {16'd0, snapshot[99:84]};
+  assign top_value[22] = {16'd0, snapshot[115:100]};
+  assign top_value[23] = {16'd0, snapshot[131:116]};
+  assign top_value[24] = {16'd0, snapshot[147:132]};
+
   always @(*) begin
     read_value = 32'd0;
-    if (data_address[9:8] == 2'b01) begin
-      read_value = engine_read_data[data_address[7:6]];
-    end else begin
-      case (data_address)
-        ADDRESS_ID:               read_value = IDENTIFIER;
-        ADDRESS_CTRL:             read_value = {30'd0, clear, pending};
-        ADDRESS_STATUS:           read_value = {29'd0, config_valid_sync, snapshot_valid, pending};
-        ADDRESS_IRQ_STATUS:       read_value = {27'd0, irq_status};
-        ADDRESS_IRQ_ENABLE:       read_value = {27'd0, irq_enable};
-        ADDRESS_FRAME_SIZE:       read_value = {4'd0, frame_height, 4'd0, frame_width};
-        ADDRESS_BAND_TOP:         read_value = {20'd0, band_top};
-        ADDRESS_WB_GAIN_A:        read_value = {6'd0, gain_phase1, 6'd0, gain_phase0};
-        ADDRESS_WB_GAIN_B:        read_value = {6'd0, gain_phase3, 6'd0, gain_phase2};
-        ADDRESS_MAP_CONFIRM:      read_value = {13'd0, confirm_frames, confirm_score};
-        ADDRESS_MAP_PRUNE:        read_value = {5'd0, decay, 4'd0, max_age, prune_score};
-        ADDRESS_SNAP_FRAME:       read_value = {12'd0, snapshot[19:0]};
-        ADDRESS_SNAP_CANDIDATES:  read_value = {16'd0, snapshot[35:20]};
-        ADDRESS_SNAP_DUPLICATES:  read_value = {16'd0, snapshot[51:36]};
-        ADDRESS_SNAP_OUT_OF_BAND: read_value = {16'd0, snapshot[67:52]};
-        ADDRESS_SNAP_LAMPS:       read_value = {16'd0, snapshot[83:68]};
-        ADDRESS_SNAP_DROPS0:      read_value = {16'd0, snapshot[99:84]};
-        ADDRESS_SNAP_DROPS1:      read_value = {16'd0, snapshot[115:100]};
-        ADDRESS_SNAP_DROPS2:      read_value = {16'd0, snapshot[131:116]};
-        ADDRESS_SNAP_DROPS3:      read_value = {16'd0, snapshot[147:132]};
-        default:                  read_value = 32'd0;
-      endcase
+    for (i = 0; i < 25; i = i + 1) begin
+      read_value = read_value | ({32{read_top[i]}} & top_value[i]);
+    end
+    for (i = 0; i < 4; i = i + 1) begin
+      read_value = read_value | ({32{read_engine[i]}} & engine_read_data[i]);
     end
   end
 
-  assign ahb_hrdata = data_read ? read_value : 32'd0;
+  assign ahb_hrdata = read_value;
 
 endmodule

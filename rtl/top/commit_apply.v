@@ -4,7 +4,8 @@
 // is idle. The top's fields are copied from the register file, engine words 0 to 31 go to all
 // four engines in parallel, the map is cleared on request, and the acknowledge is raised.
 // The register file holds every field stable while the request is high, so the copies are
-// taken as qualified data. If the request falls from the start of the load until three
+// taken as qualified data. The load reads the engine words through a one-hot select, which
+// keeps the wide word mux short in the core cycle. If the request falls from the start of the load until three
 // cycles after the last word reaches the engines, the configuration is marked invalid.
 
 module commit_apply (
@@ -27,7 +28,7 @@ module commit_apply (
   input  wire [3:0]   request_max_age,
   input  wire [2:0]   request_decay,
   input  wire         request_clear,
-  output reg  [4:0]   load_word,
+  output reg  [31:0]  load_select,
   input  wire [127:0] load_data,
 
   output reg  [11:0]  frame_width,
@@ -61,6 +62,7 @@ module commit_apply (
 
   reg  [2:0]  state;
   reg  [2:0]  settle_count;
+  reg  [4:0]  load_word;
   reg         clear_requested;
   wire        request_sync;
   wire        start;
@@ -83,6 +85,7 @@ module commit_apply (
       state <= STATE_IDLE;
       settle_count <= 3'd0;
       load_word <= 5'd0;
+      load_select <= 32'd1;
       config_valid <= 1'b0;
       commit_acknowledge <= 1'b0;
       clear_start <= 1'b0;
@@ -91,6 +94,7 @@ module commit_apply (
       case (state)
         STATE_IDLE: begin
           load_word <= 5'd0;
+          load_select <= 32'd1;
           if (start) begin
             state <= STATE_LOAD;
           end
@@ -104,6 +108,7 @@ module commit_apply (
             state <= STATE_SETTLE;
           end else begin
             load_word <= load_word + 5'd1;
+            load_select <= {load_select[30:0], 1'b0};
           end
         end
         STATE_SETTLE: begin

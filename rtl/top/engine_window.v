@@ -1,8 +1,9 @@
 // Configuration window of one engine
 //
 // Each word keeps only its fields, behind its own clock gate, since a word is written a few
-// times per commit at most. A second read port, indexed from the core, feeds the
-// configuration load while a commit holds the words stable.
+// times per commit at most. Both read ports take one-hot word selects from flops, the bus
+// port from the address phase and the load port from the core, which reads the words while a
+// commit holds them stable.
 
 module engine_window (
   input  wire        hclk,
@@ -13,15 +14,19 @@ module engine_window (
   input  wire [4:0]  write_word,
   input  wire [31:0] write_data,
 
-  input  wire [4:0]  read_word,
+  input  wire [31:0] read_select,
   output wire [31:0] read_data,
 
-  input  wire [4:0]  load_word,
+  input  wire [31:0] load_select,
   output wire [31:0] load_data
 );
 
-  // word g at bits 32g+31 .. 32g, reserved words zero
-  wire [1023:0] words;
+  // selected words, ORed below
+  wire [1023:0] read_terms;
+  wire [1023:0] load_terms;
+  reg  [31:0]   read_value;
+  reg  [31:0]   load_value;
+  integer       i;
 
   genvar        g;
 
@@ -50,14 +55,25 @@ module engine_window (
           end
         end
 
-        assign words[32 * g +: 32] = value;
+        assign read_terms[32 * g +: 32] = {32{read_select[g]}} & value;
+        assign load_terms[32 * g +: 32] = {32{load_select[g]}} & value;
       end else begin : reserved
-        assign words[32 * g +: 32] = 32'd0;
+        assign read_terms[32 * g +: 32] = 32'd0;
+        assign load_terms[32 * g +: 32] = 32'd0;
       end
     end
   endgenerate
 
-  assign read_data = words[32 * read_word +: 32];
-  assign load_data = words[32 * load_word +: 32];
+  always @(*) begin
+    read_value = 32'd0;
+    load_value = 32'd0;
+    for (i = 0; i < 32; i = i + 1) begin
+      read_value = read_value | read_terms[32 * i +: 32];
+      load_value = load_value | load_terms[32 * i +: 32];
+    end
+  end
+
+  assign read_data = read_value;
+  assign load_data = load_value;
 
 endmodule

@@ -96,7 +96,7 @@ module tld (
   wire [3:0]   request_max_age;
   wire [2:0]   request_decay;
   wire         request_clear;
-  wire [4:0]   load_word;
+  wire [31:0]  load_select;
   wire [127:0] load_data;
   wire         commit_request;
   wire         commit_acknowledge;
@@ -323,7 +323,7 @@ module tld (
     .request_max_age        (request_max_age),
     .request_decay          (request_decay),
     .request_clear          (request_clear),
-    .load_word              (load_word),
+    .load_select            (load_select),
     .load_data              (load_data),
     .frame_width            (frame_width),
     .frame_height           (frame_height),
@@ -382,7 +382,7 @@ module tld (
     .max_age              (request_max_age),
     .decay                (request_decay),
     .commit_clear         (request_clear),
-    .load_word            (load_word),
+    .load_select          (load_select),
     .load_data            (load_data),
     .commit_request       (commit_request),
     .commit_acknowledge   (commit_acknowledge),
