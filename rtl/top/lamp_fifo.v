@@ -140,6 +140,14 @@ module lamp_fifo (
       out_tx <= head[71:64];
       out_ty <= head[76:72];
       out_color <= head_color;
+    end
+  end
+
+  // lamp_tlast is known from reset on
+  always @(posedge clk_core) begin
+    if (!rst_n) begin
+      out_last <= 1'b0;
+    end else if (read) begin
       out_last <= head[77];
     end
   end
@@ -156,6 +164,11 @@ module lamp_fifo (
   assign lamp_tvalid = out_valid;
   assign lamp_tlast = out_last;
 
-  fifo_never_overflows : assert property (@(posedge clk_core) disable iff (!rst_n) (used + {2'd0, write_count}) <= 5'd16 + {4'd0, read});
+  // the issue rule keeps the FIFO from overflowing
+  always @(posedge clk_core) begin
+    if (rst_n) begin
+      assert (used + {2'd0, write_count} <= 5'd16 + {4'd0, read});
+    end
+  end
 
 endmodule

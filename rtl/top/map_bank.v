@@ -279,7 +279,11 @@ module map_bank (
   assign idle = ~queue_valid & ~read_valid & ~fetch_valid & ~modify_valid & ~write_valid;
 
   // slot phases
-  read_on_odd_cycle : assert property (@(posedge clk_core) disable iff (!rst_n) (read_enable_low | read_enable_high) |-> odd_cycle);
-  write_on_even_cycle : assert property (@(posedge clk_core) disable iff (!rst_n) (write_enable_low | write_enable_high) |-> !odd_cycle);
+  always @(posedge clk_core) begin
+    if (rst_n) begin
+      assert (!(read_enable_low || read_enable_high) || odd_cycle);
+      assert (!(write_enable_low || write_enable_high) || !odd_cycle);
+    end
+  end
 
 endmodule

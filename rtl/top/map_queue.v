@@ -46,4 +46,12 @@ module map_queue #(
     end
   end
 
+  // the bank pushes only below four and pops only a valid head
+  always @(posedge clk_core) begin
+    if (rst_n) begin
+      assert (!(push && full));
+      assert (!(pop && !head_valid));
+    end
+  end
+
 endmodule
