@@ -19,15 +19,16 @@ module merge_skid #(
   reg [WIDTH-1:0] main_data;
   reg             spare_valid;
   reg [WIDTH-1:0] spare_data;
+  reg             ready;
 
   wire in_fire;
   wire main_free;
 
-  assign in_ready = ~spare_valid;
+  assign in_ready = ready;
   assign out_valid = main_valid;
   assign out_data = main_data;
 
-  assign in_fire = in_valid & ~spare_valid;
+  assign in_fire = in_valid & ready;
   assign main_free = ~main_valid | out_ready;
 
   // head register
@@ -63,6 +64,15 @@ module merge_skid #(
   always @(posedge clk_core) begin
     if (!main_free && in_fire) begin
       spare_data <= in_data;
+    end
+  end
+
+  // ready is low in reset and high while the second entry is free
+  always @(posedge clk_core) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= main_free | ~(spare_valid | in_fire);
     end
   end
 
