@@ -54,8 +54,6 @@ module ahb_registers (
   localparam [9:0] ADDRESS_IRQ_STATUS       = 10'h003;
   localparam [9:0] ADDRESS_IRQ_ENABLE       = 10'h004;
   localparam [9:0] ADDRESS_FRAME_SIZE       = 10'h008;
-  localparam [9:0] ADDRESS_BAND_TOP         = 10'h009;
-  localparam [9:0] ADDRESS_MAP_CONFIRM      = 10'h00C;
   localparam [9:0] ADDRESS_MAP_PRUNE        = 10'h00D;
   localparam [9:0] ADDRESS_SNAP_FRAME       = 10'h010;
   localparam [9:0] ADDRESS_SNAP_DROPS3      = 10'h018;

@@ -65,6 +65,7 @@ module raw_unpacker (
   reg         y_last;
   reg         y_second_last;
   reg  [2:0]  flags_frame;
+  reg  [1:0]  ready_quiet;
 
   wire        take;
   wire        start_ok;
@@ -244,7 +245,9 @@ module raw_unpacker (
 
   // Ready is registered, so it is set one cycle ahead from the state that the next cycle will
   // hold: the beat register must be free by the end of that cycle, no fill may follow, and the
-  // beat that lands must either continue the frame or be allowed to start one.
+  // beat that lands must either continue the frame or be allowed to start one. After each
+  // cycle with ready high it stays low for three, also when no beat was offered, so the
+  // stream switch never sees it high more than one cycle in four.
   assign pixel_lane3_next = beat_busy_next & ~beat_discard_next & (beat_lane_next == 2'd3);
   assign release_next = ~beat_valid_next
                       | (beat_busy_next & (beat_lane_next == 2'd3) & ~(pixel_lane3_next & beat_last & ~x_last_next));
@@ -258,6 +261,7 @@ module raw_unpacker (
   always @(posedge clk_core) begin
     if (!rst_n) begin
       raw_tready <= 1'b0;
+      ready_quiet <= 2'd0;
       beat_valid <= 1'b0;
       beat_busy <= 1'b0;
       beat_discard <= 1'b0;
@@ -277,7 +281,12 @@ module raw_unpacker (
       y_second_last <= 1'b0;
       markers_done <= 1'b1;
     end else begin
-      raw_tready <= ~take & release_next & fill_clear_next & want_next;
+      raw_tready <= ~raw_tready & (ready_quiet == 2'd0) & release_next & fill_clear_next & want_next;
+      if (raw_tready) begin
+        ready_quiet <= 2'd2;
+      end else if (ready_quiet != 2'd0) begin
+        ready_quiet <= ready_quiet - 2'd1;
+      end
       beat_valid <= take | beat_valid_next;
       beat_busy <= ~take & beat_busy_next;
       beat_discard <= beat_discard_next;
