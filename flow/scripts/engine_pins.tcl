@@ -5,66 +5,20 @@
 # column, candidate and configuration buses meet the spine there. The column is
 # nearest the corner, since it comes down the channel.
 
-set block [ord::get_db_block]
-set die [$block getDieArea]
-
-set layer M5
-set track_offset 0.012
-set track_pitch 0.048
-set pin_pitch [expr {6 * $track_pitch}]
-set pin_size {0.024 0.192}
-set east_margin 5.4
+source [file join [file dirname [info script]] pin_rows.tcl]
 
 # West to east
-set groups {
+set names [ports_in_groups {
     scan_en scan_in scan_out rst_core_n
     cfg_valid cfg_addr cfg_data
     cand_valid cand_ready cand_data
     clk_core col_valid col_sof col_sol col_eof col_data
-}
-
-proc bit_index {name} {
-    if {[regexp {\[([0-9]+)\]$} $name -> index]} {
-        return $index
-    }
-    return 0
-}
-
-set ordered {}
-foreach group $groups {
-    set members {}
-    foreach bterm [$block getBTerms] {
-        set name [$bterm getName]
-        if {$name eq $group || [string match "$group\\\[*\\\]" $name]} {
-            lappend members [list [bit_index $name] $name]
-        }
-    }
-    if {![llength $members]} {
-        utl::error FLW 921 "no port in group $group"
-    }
-    foreach member [lsort -integer -index 0 $members] {
-        lappend ordered [lindex $member 1]
-    }
-}
-
-set signal_ports [lmap bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    $bterm getName
 }]
-if {[llength $ordered] != [llength $signal_ports]} {
-    set missing [lmap name $signal_ports {expr {$name in $ordered ? [continue] : $name}}]
-    utl::error FLW 922 "ports outside the pin groups: $missing"
-}
 
-# Positions on M5 tracks
-set die_east [ord::dbu_to_microns [$die xMax]]
-set die_north [ord::dbu_to_microns [$die yMax]]
-set east [expr {$die_east - $east_margin}]
-set x [expr {$east - ([llength $ordered] - 1) * $pin_pitch}]
-set x [expr {$track_offset + ceil(($x - $track_offset) / $track_pitch) * $track_pitch}]
-foreach name $ordered {
-    place_pin -pin_name $name -layer $layer -location [list $x $die_north] \
-        -pin_size $pin_size -force_to_die_boundary
-    set x [expr {$x + $pin_pitch}]
-}
-utl::info FLW 923 "[llength $ordered] pins on the north edge, ending [format %.2f [expr {$x - $pin_pitch}]] um"
+# Six M5 tracks a pin, ending 5.4 um short of the east edge
+set pitch 0.288
+set east_margin 5.4
+set die [[ord::get_db_block] getDieArea]
+set first [expr {[ord::dbu_to_microns [$die xMax]] - $east_margin - ([llength $names] - 1) * $pitch}]
+set last [place_north_row $names M5 $first $pitch]
+utl::info FLW 923 "[llength $names] pins on the north edge, [format %.2f $first] to [format %.2f $last] um"

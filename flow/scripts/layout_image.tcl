@@ -6,7 +6,7 @@ foreach lef $::env(LEF_FILES) {
 read_def $::env(DEF_FILE)
 
 # Cells and macros without the wires
-save_image -resolution 0.1 \
+save_image -width 1600 \
     -display_option {Nets/Signal false} \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \

@@ -1,0 +1,82 @@
+# Top floorplan dimensions, shared by the top's pin, macro and grid scripts
+#
+# Lengths in um. The engines come from their abstract. Channel and spine are
+# 44 rows (11.88 um), so that the east engines' origins, like the west ones',
+# fall on the 0.432 um grid common to the sites and the M5 tracks, and the
+# mirrored engines' pins land on track.
+
+namespace eval plan {
+    variable row 0.27
+    variable site 0.054
+    variable m4_pitch 0.048
+
+    variable channel 11.88
+    variable spine 11.88
+
+    # North band above the engines: a strip to the channel, the SRAM columns,
+    # and a strip under the north pins for the port flops
+    variable band_south_strip 5.4
+    variable sram_halo 1.08
+
+    # Line store: three facing pairs of 2048x39 with logic between each pair
+    variable line_pair_gap 10.8
+    variable line_pair_spacing 6.48
+    variable line_channel_strip 5.4
+
+    # Map: four bank columns of two 256x256 each, as two facing pairs
+    variable map_channel_strip 10.8
+    variable map_pair_gap 25.0
+}
+
+proc plan::snap_up {value grid} {
+    return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+proc plan::snap_down {value grid} {
+    return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+proc plan::microns {dbu} {
+    return [ord::dbu_to_microns $dbu]
+}
+
+# Core box and engine size
+proc plan::outline {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set engine [[ord::get_db] findMaster scale_engine]
+    return [dict create \
+        west [microns [$core xMin]] south [microns [$core yMin]] \
+        east [microns [$core xMax]] north [microns [$core yMax]] \
+        engine_width [microns [$engine getWidth]] engine_height [microns [$engine getHeight]]]
+}
+
+# Central channel and the bottom of the north band
+proc plan::regions {} {
+    variable channel
+    variable spine
+    variable band_south_strip
+    variable m4_pitch
+    set outline [outline]
+    dict with outline {
+        set channel_west [expr {$west + $engine_width}]
+        set channel_east [expr {$channel_west + $channel}]
+        set spine_south [expr {$south + $engine_height}]
+        set band_south [expr {$spine_south + $spine + $engine_height}]
+        set sram_south [snap_up [expr {$band_south + $band_south_strip}] $m4_pitch]
+    }
+    return [dict merge $outline [dict create channel_west $channel_west channel_east $channel_east \
+        spine_south $spine_south band_south $band_south sram_south $sram_south]]
+}
+
+# West edge of the line store, from the channel westward
+proc plan::line_store_west {} {
+    variable line_channel_strip
+    variable line_pair_gap
+    variable line_pair_spacing
+    variable site
+    set width [microns [[[ord::get_db] findMaster fakeram7_2048x39] getWidth]]
+    set pair_width [expr {2 * $width + $line_pair_gap}]
+    set east [snap_down [expr {[dict get [regions] channel_west] - $line_channel_strip}] $site]
+    return [expr {$east - 3 * $pair_width - 2 * $line_pair_spacing}]
+}

@@ -1,0 +1,71 @@
+# Top level
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_SCRIPTS = $(FLOW_ROOT)/flow/scripts
+
+export PLATFORM = asap7
+export DESIGN_NAME = tld
+export DESIGN_NICKNAME = tld
+
+# Inputs
+TOP_NETLIST ?= $(FLOW_ROOT)/build/tld/synth/tld.v
+ENGINE_VIEWS ?= $(FLOW_ROOT)/build/scale_engine/flow/results/views
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export SDC_FILE = $(FLOW_ROOT)/constraints/tld.sdc
+export BLOCK_SDC = $(SDC_FILE)
+
+# Libraries
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef \
+    $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+    $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+    $(ENGINE_VIEWS)/scale_engine.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
+    $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(ENGINE_VIEWS)/scale_engine_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(ENGINE_VIEWS)/scale_engine_fast.lib
+
+# Cells kept out of repair, as in the engine
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* \
+    DFFHQx4_* DFFLQx4_* DFFLQN* DHL* DLL* \
+    DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
+
+# Floorplan
+# Width: two engines of 206.28 um, the 11.88 um channel and 4.32 um at each end.
+# Height: 2.16 um, two engines of 103.14 um with the 11.88 um spine between them,
+# then the north band of 688 rows (185.76 um: a 5.4 um strip to the channel,
+# 168 um of stacked 256x256, and 12.36 um under the north pins) and 2.16 um.
+DIE_AREA ?= 0 0 433.080 408.240
+CORE_AREA ?= 4.320 2.160 428.760 406.080
+export DIE_AREA
+export CORE_AREA
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/tld_pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/tld_macros.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+# Rows are cut 1.08 um around every macro, the SRAM halo of the floorplan
+# script. A wider cut would narrow the spine and the channel for the engines.
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_SCRIPTS)/tld_pdn.tcl
+
+# Routing layers
+# Signals may cross the engines on M7. M8 and M9 carry the grid alone.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
+export SCAN_EXCLUDE = *reset_stage*
+export SCAN_NO_END = *sync_stage1*
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+
+# Hold
+export HOLD_SLACK_MARGIN = 10
