@@ -32,7 +32,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 # Every engine port is registered on both sides of the boundary. The top's spine
 # registers get 35% of the period outside the engine on each side.
 source /opt/signoff/sdc.tcl
-set boundary [expr {round(0.35 * $core_period)}]
+set boundary [expr {0.35 * $core_period}]
 set core_outside [at_mean_arrival clk_core]
 set core_inputs [get_ports {rst_core_n col_* cfg_* cand_ready scan_en scan_in[*]}]
 set core_outputs [get_ports {cand_valid cand_data[*] scan_out[*]}]
