@@ -59,6 +59,12 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Scan
+# Chains 0 to 15 pass through engine e's chain c (bit 4e + c, as the RTL wires
+# scan_in) and then a share of the top's clk_core flops; 16 and 17 hold hclk.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = clk_core 16 hclk 2
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
 export SCAN_EXCLUDE = *reset_stage*
 export SCAN_NO_END = *sync_stage1*
