@@ -69,11 +69,12 @@ $(2)/flow/results/4_cts.odb: $(2)/flow/results/3_place.odb
 	$$($(1)_ORFS) cts
 
 $(2)/placed.def: $(2)/flow/results/3_place.odb
-	ODB_FILE=$$< DEF_FILE=$$@ $$(PNR_EXE) -no_init -exit $$(FLOW_HOME)/scripts/write_def.tcl
+	$$(PNR_CHECK)
+	ODB_FILE=$$< DEF_FILE=$$@ $$(PNR_EXE) -no_init -threads $$(FLOW_THREADS) -exit $$(FLOW_HOME)/scripts/write_def.tcl
 
 $(2)/placed.png: $(2)/placed.def
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(5)" DEF_FILE=$$< IMAGE_FILE=$$@ \
-	    $$(PICTURE_EXE) -no_init -exit $$(FLOW_ROOT)/flow/scripts/layout_image.tcl
+	    $$(PICTURE_EXE) -no_init -threads $$(FLOW_THREADS) -exit $$(FLOW_ROOT)/flow/scripts/layout_image.tcl
 endef
 
 LEVEL_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,pin_rows.tcl scan_swap.tcl scan_stitch.tcl post_cts.tcl)
