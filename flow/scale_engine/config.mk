@@ -52,6 +52,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
 export PDN_TCL = $(FLOW_SCRIPTS)/engine_pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/check_supplies.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

@@ -49,6 +49,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(FLOW_SCRIPTS)/tld_pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/check_supplies.tcl
 
 # Routing layers
 # Signals may cross the engines on M7. M8 and M9 carry the grid alone.

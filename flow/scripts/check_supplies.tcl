@@ -1,0 +1,5 @@
+# Both supplies connected, or the flow stops here
+
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning
+}
