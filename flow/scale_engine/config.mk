@@ -59,8 +59,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # Placement
-# Timing-driven at a density that leaves room for the scan flops' extra area and
-# the repair buffers.
+# The cells fill about a third of the free core. Timing-driven placement packs
+# them to 62% between the DoG buffers, and the rest stays free for the tree, hold
+# buffers and late changes.
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -79,6 +80,3 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 # Hold inside a block reads 4 to 6 ps worse in flat timing than alone, so the
 # engine repairs hold with 10 ps to spare (ps, the libraries' unit).
 export HOLD_SLACK_MARGIN = 10
-
-# Reports
-export SKIP_REPORT_METRICS = 0
