@@ -40,3 +40,8 @@ set_input_delay {*}$core_outside -max $boundary $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max $boundary $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# scan_en changes only while the clock runs at the 10 ns shift period, and the
+# functional constraints hold it low, so its setup is judged in the shift mode.
+# Its hold check stays, so that the flow repairs hold on the scan enable tree.
+set_false_path -setup -from [get_ports scan_en]

@@ -48,6 +48,11 @@ set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_output_delay {*}$core_outside -max 320 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 
+# scan_en changes only while both clocks run at the 10 ns shift period, and the
+# functional constraints hold it low, so its setup is judged in the shift mode.
+# Its hold check stays, so that the flow repairs hold on the scan enable tree.
+set_false_path -setup -from [get_ports scan_en]
+
 # hclk: AHB-Lite and irq
 set bus_outside [at_mean_arrival hclk]
 set bus_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
