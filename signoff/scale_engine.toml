@@ -1,0 +1,21 @@
+include = "signoff/scale_engine.limits.toml"
+design = "designs/scale_engine.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/scale_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/scale_engine_shift.sdc"]
+
+# Engine boundary budget: the top's spine flops take 35% of the period on each side
+[[timing.port]]
+name = "*"
+input_pct = [0, 35]
+output_pct = [0, 35]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[macro]]
+name = "fakeram_256x128"
