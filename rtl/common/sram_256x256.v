@@ -19,10 +19,9 @@ module sram_256x256 (
     .rd_out  (read_data)
   );
 
-  // one port only
+  // never read and written in one cycle
   always @(posedge clk) begin
-    assert (read_enable !== 1'b1 || write_enable !== 1'b1)
-      else $error("sram_256x256: read and write in one cycle");
+    assert (read_enable !== 1'b1 || write_enable !== 1'b1);
   end
 
 endmodule
