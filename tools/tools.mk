@@ -11,3 +11,10 @@ TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --v
 
 # Layout
 PNR_EXE ?= $(shell command -v laypnr)
+
+# Warnings of laypnr's timer that an SDC query or command named nothing, beyond
+# OpenSTA's own, which the placement check also fails on
+export SDC_EMPTY_WARNINGS = STA-0355 STA-3486 STA-9730
+
+# Commands that tools-check asks for
+TOOL_COMMANDS = gatesyn laypnr poppy eqcheck
