@@ -78,7 +78,7 @@ $(2)/placed.png: $(2)/placed.def
 endef
 
 LEVEL_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,pin_rows.tcl check_supplies.tcl scan_swap.tcl scan_stitch.tcl post_cts.tcl)
-ENGINE_SCRIPTS = $(LEVEL_SCRIPTS) $(addprefix $(FLOW_ROOT)/flow/scripts/,engine_pins.tcl engine_macros.tcl engine_pdn.tcl)
+ENGINE_SCRIPTS = $(LEVEL_SCRIPTS) $(addprefix $(FLOW_ROOT)/flow/scripts/,engine_pins.tcl engine_macros.tcl engine_pdn.tcl check_placed.tcl)
 TOP_SCRIPTS = $(LEVEL_SCRIPTS) $(addprefix $(FLOW_ROOT)/flow/scripts/,tld_plan.tcl tld_pins.tcl tld_macros.tcl tld_pdn.tcl)
 ENGINE_VIEW_FILES = $(addprefix $(ENGINE_VIEWS)/,scale_engine.lef scale_engine_slow.lib scale_engine_fast.lib)
 

@@ -71,6 +71,9 @@ export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
 export SCAN_EXCLUDE = *reset_stage*
 export SCAN_NO_END = *sync_stage1*
 
+# Constraints, macros and supplies are checked at the end of placement.
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/check_placed.tcl
+
 # Clock tree
 # Repair runs in POST_CTS_TCL on the constraints reloaded with the tree built.
 export SKIP_CTS_REPAIR_TIMING = 1
