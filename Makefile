@@ -1,6 +1,9 @@
 # Rhinebeck-TLD build
 
 include tools/tools.mk
+include flow/flow.mk
+
+.DEFAULT_GOAL := all
 
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -17,7 +20,7 @@ TAPS_SYNTH := $(BUILD)/scale_engine/taps
 # Kernel lengths tried before the engine outline is fixed
 TRIAL_TAPS ?= 5 7
 
-.PHONY: all synth-engine synth-top size-taps versions clean FORCE
+.PHONY: all synth-engine synth-top size-taps versions tools-check ci clean FORCE
 
 all: synth-engine synth-top
 
@@ -30,6 +33,16 @@ size-taps: $(TAPS_SYNTH)/summary.txt
 
 versions:
 	@$(TOOL_VERSIONS)
+
+tools-check:
+	@missing=""; \
+	for command in $(TOOL_COMMANDS); do \
+	    command -v $$command > /dev/null || missing="$$missing $$command"; \
+	done; \
+	if [ -n "$$missing" ]; then \
+	    echo "tools-check: not installed or not on PATH:$$missing"; \
+	    exit 1; \
+	fi
 
 # One synthesis: output folder, top module, file list, constraints, further arguments
 # A stage is redone when the content of its inputs, its arguments or the tool
@@ -68,7 +81,55 @@ $(TAPS_SYNTH)/summary.txt: $(foreach taps,$(TRIAL_TAPS),$(TAPS_SYNTH)/taps$(taps
 	@{ printf "%-5s %8s %7s %8s %16s %8s %10s %8s\n" taps cells flops buffers without_buffers slvt_pct area_um2 seconds; cat $@.rows; } > $@
 	@rm -f $@.rows
 
+# Continuous integration
+# Every step runs, and a step that needs an earlier one fails when that one did,
+# so that no stale layout or netlist is judged. Mutants join the sign-off checks
+# once the testbench passes.
+CI_SIGNOFF_CHECKS ?= lock,design,bench
+CI_SIGNOFF_CORES ?= 8
+CI_LOGS = $(BUILD)/ci
+CI_SIGNOFF = signoff run -j $(CI_SIGNOFF_CORES)
+ENGINE_PLACED = $(BUILD)/scale_engine/placed.def
+
+ci:
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
+	@passed=0; failed=0; done=" "; \
+	step() { \
+	    name=$$1; needs=$$2; shift 2; \
+	    for need in $$needs; do \
+	        case "$$done" in \
+	            *" $$need "*) ;; \
+	            *) echo "FAIL $$name (not run: $$need failed)"; failed=$$((failed + 1)); return 0;; \
+	        esac; \
+	    done; \
+	    start=$$(date +%s); \
+	    if "$$@" > $(CI_LOGS)/$$name.log 2>&1; then \
+	        echo "PASS $$name ($$(($$(date +%s) - start)) s)"; \
+	        passed=$$((passed + 1)); done="$$done$$name "; \
+	    else \
+	        echo "FAIL $$name ($$(($$(date +%s) - start)) s, $(CI_LOGS)/$$name.log)"; \
+	        { grep -i -E 'fail|error' $(CI_LOGS)/$$name.log || tail -n 6 $(CI_LOGS)/$$name.log; } | tail -n 8 | sed -e 's/^/    /'; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	}; \
+	step model "" python3 -m pytest -q tests/model; \
+	step engine-bench "" $(CI_SIGNOFF) signoff/scale_engine.toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci_engine_bench; \
+	step tld-bench "" $(CI_SIGNOFF) signoff/tld.toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci_tld_bench; \
+	step engine-place "" $(MAKE) --no-print-directory synth-engine place-engine; \
+	step engine-equiv "engine-place" $(MAKE) --no-print-directory equiv-engine; \
+	step engine-early "engine-place" $(CI_SIGNOFF) signoff/scale_engine.toml --early $(ENGINE_PLACED) --out $(BUILD)/signoff/ci_engine_early; \
+	step tld-synth "" $(MAKE) --no-print-directory synth-top; \
+	step tld-early "tld-synth" $(CI_SIGNOFF) signoff/tld.toml --early $(TOP_SYNTH)/tld.v --out $(BUILD)/signoff/ci_tld_early; \
+	step engine-floorplan "engine-place" $(PYTHON) checks/floorplan_check.py --def $(ENGINE_PLACED) \
+	    --config $(ENGINE_CONFIG) --netlist $(ENGINE_NETLIST) --lef $(ENGINE_LEFS); \
+	step slvt "engine-place tld-synth" $(PYTHON) checks/slvt_share.py --engine $(ENGINE_PLACED) --top $(TOP_SYNTH)/tld.v; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 clean:
 	rm -rf $(BUILD)/scale_engine $(BUILD)/tld
 
 FORCE:
+
+include tools/equiv.mk
