@@ -123,22 +123,22 @@ module color_classifier (
     case (phase_1)
       2'd0: begin
         red_sum <= {3'b000, center_pixel};
-        green_sum <= vertical_sum + side_sum;
+        green_sum <= {2'b00, vertical_sum} + {2'b00, side_sum};
         blue_sum <= {1'b0, corner_sum};
       end
       2'd1: begin
         red_sum <= {2'b00, side_sum};
-        green_sum <= corner_sum + center_pixel;
+        green_sum <= {1'b0, corner_sum} + {3'b000, center_pixel};
         blue_sum <= {2'b00, vertical_sum};
       end
       2'd2: begin
         red_sum <= {2'b00, vertical_sum};
-        green_sum <= corner_sum + center_pixel;
+        green_sum <= {1'b0, corner_sum} + {3'b000, center_pixel};
         blue_sum <= {2'b00, side_sum};
       end
       default: begin
         red_sum <= {1'b0, corner_sum};
-        green_sum <= vertical_sum + side_sum;
+        green_sum <= {2'b00, vertical_sum} + {2'b00, side_sum};
         blue_sum <= {3'b000, center_pixel};
       end
     endcase
@@ -169,9 +169,9 @@ module color_classifier (
   end
 
   // stage 5: corrected colors, unity gain is 128
-  assign red_product = {red_high, 4'b0000} + red_low;
-  assign green_product = {green_high, 4'b0000} + green_low;
-  assign blue_product = {blue_high, 4'b0000} + blue_low;
+  assign red_product = {red_high, 4'b0000} + {4'b0000, red_low};
+  assign green_product = {green_high, 4'b0000} + {4'b0000, green_low};
+  assign blue_product = {blue_high, 4'b0000} + {4'b0000, blue_low};
 
   always @(posedge clk) begin
     red <= red_product[23:7];
@@ -198,11 +198,11 @@ module color_classifier (
 
   // stage 7: threshold products
   always @(posedge clk) begin
-    red_limit <= {red_limit_high, 4'b0000} + red_limit_low;
-    amber_limit <= {amber_limit_high, 4'b0000} + amber_limit_low;
-    white_low_limit <= {white_low_limit_high, 4'b0000} + white_low_limit_low;
-    white_high_limit <= {white_high_limit_high, 4'b0000} + white_high_limit_low;
-    blue_limit <= {blue_limit_high, 4'b0000} + blue_limit_low;
+    red_limit <= {red_limit_high, 4'b0000} + {4'b0000, red_limit_low};
+    amber_limit <= {amber_limit_high, 4'b0000} + {4'b0000, amber_limit_low};
+    white_low_limit <= {white_low_limit_high, 4'b0000} + {4'b0000, white_low_limit_low};
+    white_high_limit <= {white_high_limit_high, 4'b0000} + {4'b0000, white_high_limit_low};
+    blue_limit <= {blue_limit_high, 4'b0000} + {4'b0000, blue_limit_low};
     red_zero_7 <= red_zero_6;
     green_scaled <= {green_6, 4'b0000};
     blue_scaled <= {blue_6, 4'b0000};

@@ -41,7 +41,7 @@ module tap_multiply_sum #(
 
       // product
       always @(posedge clk) begin
-        product <= {partial_high, 5'b00000} + partial_low;
+        product <= {partial_high, 5'b00000} + {5'b00000, partial_low};
       end
 
       assign products[PRODUCT_WIDTH*term +: PRODUCT_WIDTH] = product;
@@ -49,13 +49,13 @@ module tap_multiply_sum #(
   endgenerate
 
   // balanced sum of the products
-  assign pair_sum_low = products[0 +: PRODUCT_WIDTH] + products[PRODUCT_WIDTH +: PRODUCT_WIDTH];
+  assign pair_sum_low = {2'b00, products[0 +: PRODUCT_WIDTH]} + {2'b00, products[PRODUCT_WIDTH +: PRODUCT_WIDTH]};
 
   generate
     if (TERMS == 4) begin : four_terms
-      assign pair_sum_high = products[2*PRODUCT_WIDTH +: PRODUCT_WIDTH] + products[3*PRODUCT_WIDTH +: PRODUCT_WIDTH];
+      assign pair_sum_high = {2'b00, products[2*PRODUCT_WIDTH +: PRODUCT_WIDTH]} + {2'b00, products[3*PRODUCT_WIDTH +: PRODUCT_WIDTH]};
     end else begin : three_terms
-      assign pair_sum_high = products[2*PRODUCT_WIDTH +: PRODUCT_WIDTH];
+      assign pair_sum_high = {2'b00, products[2*PRODUCT_WIDTH +: PRODUCT_WIDTH]};
     end
   endgenerate
 
