@@ -282,3 +282,6 @@ foreach chain [lsort -integer -index 1 $chains] {
 
     utl::info FLW 917 "scan chain $index: $through[llength $flops] flops, [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
 }
+
+# The port buffers come after the grid's connection step
+global_connect
