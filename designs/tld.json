@@ -90,7 +90,8 @@
   "macros": [
     "fakeram7_2048x39",
     "fakeram7_256x256",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "scale_engine"
   ],
   "platform": "asap7",
   "flow": {

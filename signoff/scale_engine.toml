@@ -19,3 +19,10 @@ load_ff = 5
 
 [[macro]]
 name = "fakeram_256x128"
+
+# The bench runs the whole top, so the top's macros are named here too
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram7_256x256"
