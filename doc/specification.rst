@@ -198,7 +198,7 @@ Candidates enter an eight-entry FIFO and leave on the ``cand_*`` link in raster 
 peak. Both ends of the link are registered at the partition boundary, so the engine sees
 ``cand_ready`` one cycle late. An item moves in a cycle with ``cand_valid`` and ``cand_ready``
 both high. The engine raises ``cand_valid`` only if ``cand_ready`` was high two cycles earlier
-and it offered nothing in the cycle between, and the merge's two-entry buffer lowers
+and it offered nothing in the two cycles before, and the merge's two-entry buffer lowers
 ``cand_ready`` only after taking an item, so every offer is taken. The link therefore moves at
 most one item every three cycles. Peaks of one row are at least two columns apart, and the
 FIFO absorbs the difference for a short run of dense peaks. ``cand_data`` is 51 bits:
