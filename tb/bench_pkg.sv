@@ -49,6 +49,9 @@ package bench_pkg;
   int unsigned failures = 0;
   string first_failure = "";
 
+  // for diagnosis only: report failures and go on
+  bit keep_going = 1'b0;
+
   // Every failure ends the run at once: one simulator stops at its first
   // $error anyway, so both simulators end on the same line.
   function automatic void fail(string reason);
@@ -57,8 +60,10 @@ package bench_pkg;
       first_failure = reason;
     end
     $display("BENCH FAIL %s (at %0.3f ns)", reason, $realtime);
-    $error("%s", reason);
-    $finish;
+    if (!keep_going) begin
+      $error("%s", reason);
+      $finish;
+    end
   endfunction
 
   // xorshift32, the same sequence in every simulator

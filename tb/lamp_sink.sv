@@ -47,6 +47,10 @@ module lamp_sink
   longint last_summary_cycle = -1;
   int     summaries = 0;
 
+  longint refused_cycles = 0;
+  int     refusal = 0;
+  int     longest_refusal = 0;
+
   int  stall_left = 0;
   int  run_left = 0;
 
@@ -188,6 +192,16 @@ module lamp_sink
       end else begin
         waiting = 1'b0;
       end
+    end
+
+    if (tvalid === 1'b1 && tready !== 1'b1) begin
+      refused_cycles++;
+      refusal++;
+      if (refusal > longest_refusal) begin
+        longest_refusal = refusal;
+      end
+    end else begin
+      refusal = 0;
     end
 
     tready <= next_ready();

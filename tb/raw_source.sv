@@ -24,7 +24,6 @@ module raw_source
   // replay window: beats next .. stop-1
   int  next = 0;
   int  stop = 0;
-  bit  hold_frame_start = 1'b0;
   int  pattern = PATTERN_ALWAYS;
   int  valid_percent = 100;
   int  burst_length = 64;
@@ -157,7 +156,6 @@ module raw_source
     hold = (tvalid === 1'b1) && (tready !== 1'b1);
     if (!hold) begin
       if (next < stop && next < beat_count
-          && !(hold_frame_start && beats[next][65])
           && pattern_allows()) begin
         tvalid <= 1'b1;
         tdata  <= beats[next][63:0];

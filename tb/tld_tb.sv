@@ -143,6 +143,7 @@ module tld_tb;
   int reg_count = 0;
   int raw_count = 0;
   int lamp_count = 0;
+  int lamp_count_file = 0;
   int frame_count = 0;
   int snapshot_count = 0;
   bit counts_only = 1'b0;
@@ -152,6 +153,7 @@ module tld_tb;
   bit snapshot_resync = 1'b0;
   bit snapshot_lost_allowed = 1'b0;
   int snapshot_next = 0;
+  int snapshot_frame_offset = 0;
   int snapshot_target = 0;
   int snapshot_checked = 0;
   int snapshot_lost = 0;
@@ -161,8 +163,6 @@ module tld_tb;
   // known levels on control outputs once both resets have acted
   bit outputs_known = 1'b0;
 
-  // frames may start only after the previous frame's summary beat left
-  bit gate_frames = 1'b0;
 
   //--------------------------------------------------------------------------
   // clocks
@@ -336,6 +336,7 @@ module tld_tb;
     reg_count      = case_counts[0];
     raw_count      = case_counts[1];
     lamp_count     = case_counts[2];
+    lamp_count_file = lamp_count;
     frame_count    = case_counts[3];
     snapshot_count = case_counts[4];
     if (reg_count > REG_DEPTH || raw_count > RAW_DEPTH || lamp_count > LAMP_DEPTH
@@ -357,6 +358,7 @@ module tld_tb;
       $readmemh({path, "snapshots.hex"}, case_snapshots);
     end
     snapshot_target = snapshot_count;
+    snapshot_frame_offset = 0;
     snapshot_checked = 0;
     $display("case %s: %0d register writes, %0d raw beats, %0d lamp beats, %0d frames, %0d snapshots",
              name, reg_count, raw_count, lamp_count, frame_count, snapshot_count);
@@ -428,10 +430,12 @@ module tld_tb;
       if (frame != snapshot_next && !snapshot_resync) begin
         fail($sformatf("snapshot of frame %0d arrived, expected frame %0d", frame, snapshot_next));
       end
-      if (frame >= snapshot_count) begin
-        fail($sformatf("snapshot of frame %0d, but the case has %0d", frame, snapshot_count));
+      if (frame - snapshot_frame_offset >= snapshot_count || frame < snapshot_frame_offset) begin
+        fail($sformatf("snapshot of frame %0d, but the case has %0d from frame %0d on", frame, snapshot_count,
+                       snapshot_frame_offset));
+      end else begin
+        compare_snapshot(frame - snapshot_frame_offset, words);
       end
-      compare_snapshot(frame, words);
       snapshot_next = frame + 1;
       snapshot_resync = 1'b0;
       snapshot_checked++;
@@ -453,25 +457,30 @@ module tld_tb;
     string names [0:SNAPSHOT_WORDS-1];
     logic [31:0] sum_seen;
     logic [31:0] sum_expected;
+    logic [31:0] expected [0:SNAPSHOT_WORDS-1];
     names = '{"SNAP_FRAME", "SNAP_CANDIDATES", "SNAP_DUPLICATES", "SNAP_OUT_OF_BAND", "SNAP_LAMPS",
               "SNAP_DROPS0", "SNAP_DROPS1", "SNAP_DROPS2", "SNAP_DROPS3"};
+    for (int word = 0; word < SNAPSHOT_WORDS; word++) begin
+      expected[word] = case_snapshots[frame * SNAPSHOT_WORDS + word];
+    end
+    expected[0][15:0] = expected[0][15:0] + 16'(snapshot_frame_offset);
     if (!counts_only || frame == 0) begin
       for (int word = 0; word < SNAPSHOT_WORDS; word++) begin
-        if (words[word] !== case_snapshots[frame * SNAPSHOT_WORDS + word]) begin
+        if (words[word] !== expected[word]) begin
           for (int shown = 0; shown < SNAPSHOT_WORDS; shown++) begin
-            $display("frame %0d %-16s seen 0x%08h expected 0x%08h", frame, names[shown], words[shown],
-                     case_snapshots[frame * SNAPSHOT_WORDS + shown]);
+            $display("frame %0d %s seen 0x%08h expected 0x%08h", frame, names[shown], words[shown],
+                     expected[shown]);
           end
           fail($sformatf("frame %0d %s reads 0x%08h, the case expects 0x%08h", frame, names[word],
-                         words[word], case_snapshots[frame * SNAPSHOT_WORDS + word]));
+                         words[word], expected[word]));
         end
       end
     end else begin
       // Which candidates a full FIFO drops depends on timing, but every
       // candidate is either taken by the merge or dropped at its engine.
-      if (words[0] !== case_snapshots[frame * SNAPSHOT_WORDS]) begin
+      if (words[0] !== expected[0]) begin
         fail($sformatf("frame %0d SNAP_FRAME reads 0x%08h, the case expects 0x%08h", frame, words[0],
-                       case_snapshots[frame * SNAPSHOT_WORDS]));
+                       expected[0]));
       end
       if (words[2] !== case_snapshots[frame * SNAPSHOT_WORDS + 2]
           || words[3] !== case_snapshots[frame * SNAPSHOT_WORDS + 3]) begin
@@ -501,7 +510,7 @@ module tld_tb;
   end
 
   //--------------------------------------------------------------------------
-  // frame gating
+  // frames started
 
   int frames_started = 0;
 
@@ -509,7 +518,6 @@ module tld_tb;
     if (raw_tvalid === 1'b1 && raw_tready === 1'b1 && raw_tuser === 1'b1) begin
       frames_started++;
     end
-    u_raw.hold_frame_start <= gate_frames && (frames_started > u_sink.summaries);
   end
 
   //--------------------------------------------------------------------------
@@ -808,20 +816,24 @@ module tld_tb;
   endtask
 
   // R3: lamp_tready low at random and for long stretches
+  // Stalls of up to two frames let lamps of several frames fill the lamp
+  // FIFO, so the sweep has to pause. The case has one engine and at most
+  // seven candidates a frame, so its lists hold for any source timing.
   task automatic run_lamps_held();
     int percent;
     u_sink.pattern = u_sink.PATTERN_STALLS;
     u_sink.ready_percent = 50;
-    u_sink.stall_min = 100;
-    u_sink.stall_max = 4000;
+    u_sink.stall_min = 200;
+    u_sink.stall_max = 20000;
     u_sink.run_min = 10;
     u_sink.run_max = 300;
-    gate_frames = $test$plusargs("gate_frames");
-    if ($value$plusargs("raw_valid=%d", percent)) begin
-      u_raw.pattern = u_raw.PATTERN_RANDOM;
-      u_raw.valid_percent = percent;
-    end
+    percent = 70;
+    void'($value$plusargs("raw_valid=%d", percent));
+    u_raw.pattern = u_raw.PATTERN_RANDOM;
+    u_raw.valid_percent = percent;
     run_case(case_name);
+    $display("lamps_held: %0d cycles with lamp_tvalid high and lamp_tready low, longest %0d",
+             u_sink.refused_cycles, u_sink.longest_refusal);
   endtask
 
   //--------------------------------------------------------------------------
@@ -1154,6 +1166,34 @@ module tld_tb;
              summary_cycle, frame_start_cycle);
     wait_commit("commit_held: commit after the held stream");
     wait_outputs("commit_held");
+
+    // A commit with CTRL.CLEAR empties the map, so the first frames played
+    // again give the case's lists, with frame numbers that go on counting.
+    ahb_write(REG_MAP_CONFIRM, confirm_old);
+    ahb_write(REG_CTRL, 32'h3);
+    ahb_expect(REG_CTRL, 32'h3, 32'h3, "commit_held: CTRL after a commit with CLEAR");
+    wait_commit("commit_held: commit with CLEAR");
+    ahb_expect(REG_CTRL, 32'h0, 32'h3, "commit_held: CTRL.CLEAR after the commit");
+    replay_after_clear(3);
+  endtask
+
+  task automatic replay_after_clear(input int frames);
+    int offset;
+    offset = frame_count;
+    u_sink.load({cases_dir, "/", case_name, "/lamps.hex"}, lamp_count_file);
+    lamp_count = lamp_count_file;
+    $readmemh({cases_dir, "/", case_name, "/snapshots.hex"}, case_snapshots);
+    for (int index = 0; index < lamp_count; index++) begin
+      u_sink.expected[index][111:96] = u_sink.expected[index][111:96] + 16'(offset);
+    end
+    u_sink.limit = lamp_end(frames - 1);
+    u_sink.summaries = 0;
+    frames_started = 0;
+    snapshot_frame_offset = offset;
+    snapshot_target = offset + frames;
+    stream(0, u_raw.frame_start(frames), "commit_held: frames after the clear");
+    wait_outputs("commit_held: frames after the clear");
+    $display("commit_held: %0d frames after a commit with CLEAR match the case", frames);
   endtask
 
   //--------------------------------------------------------------------------
@@ -1816,6 +1856,7 @@ module tld_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", cases_dir));
     u_ahb.trace = $test$plusargs("ahb_trace");
+    keep_going = $test$plusargs("keep_going");
     if (!$value$plusargs("case=%s", case_name)) begin
       case (test_name)
         "lamps_held":   case_name = "lamps_burst";
@@ -1847,6 +1888,10 @@ module tld_tb;
 
     if (failures == 0) begin
       $display("BENCH PASS");
+    end else begin
+      $display("%0d checks failed", failures);
+      $error("%s", first_failure);
+      $display("BENCH FAIL %s", first_failure);
     end
     $finish;
   end
