@@ -223,6 +223,19 @@ module tld_tb;
   //--------------------------------------------------------------------------
   // port checks
 
+  // Where every line has W pixels, raw_tready is high at most one cycle in four.
+  bit check_ready_spacing = 1'b0;
+  longint last_ready_cycle = -8;
+
+  always @(posedge clk_core) begin
+    if (raw_tready === 1'b1) begin
+      if (check_ready_spacing && core_cycle - last_ready_cycle < 4) begin
+        fail($sformatf("raw_tready high %0d cycles after its last high cycle", core_cycle - last_ready_cycle));
+      end
+      last_ready_cycle = core_cycle;
+    end
+  end
+
   always @(posedge clk_core) begin
     if (core_gated && raw_tready !== 1'b0) begin
       fail($sformatf("raw_tready is %b at an edge while the core is in reset", raw_tready));
@@ -357,6 +370,7 @@ module tld_tb;
     if (snapshot_count > 0) begin
       $readmemh({path, "snapshots.hex"}, case_snapshots);
     end
+    check_ready_spacing = (name != "errors") && test_name != "resets" && test_name != "reset_window";
     snapshot_target = snapshot_count;
     snapshot_frame_offset = 0;
     snapshot_checked = 0;
@@ -392,13 +406,18 @@ module tld_tb;
     for (int word = 0; word < SNAPSHOT_WORDS; word++) begin
       u_ahb.add(1'b0, REG_SNAP_FRAME + 12'(4 * word), 32'h0);
     end
+    u_ahb.add(1'b0, REG_STATUS, 32'h0);
     u_ahb.run();
-    for (int index = 0; index <= SNAPSHOT_WORDS; index++) begin
+    for (int index = 0; index <= SNAPSHOT_WORDS + 1; index++) begin
       check_okay(index, "snapshot read");
     end
     status = u_ahb.result_rdata[0];
     for (int word = 0; word < SNAPSHOT_WORDS; word++) begin
       words[word] = u_ahb.result_rdata[word + 1];
+    end
+    if (status[IRQ_SNAPSHOT] && !u_ahb.result_rdata[SNAPSHOT_WORDS + 1][STATUS_SNAP_VALID]) begin
+      fail($sformatf("STATUS reads 0x%08h after a snapshot, SNAP_VALID should be set",
+                     u_ahb.result_rdata[SNAPSHOT_WORDS + 1]));
     end
 
     if ((status & irq_enable_value) == 32'h0) begin
@@ -1896,10 +1915,24 @@ module tld_tb;
     $finish;
   end
 
-  // watchdog
+  // watchdog, at about three times a run's simulated length
   initial begin
     longint limit_us;
-    limit_us = 3000;
+    string name;
+    name = "workload";
+    void'($value$plusargs("test=%s", name));
+    case (name)
+      "workload":          limit_us = 400;
+      "map_rate":          limit_us = 200;
+      "lamps_held":        limit_us = 300;
+      "resets":            limit_us = 350;
+      "reset_window":      limit_us = 1500;
+      "commit_held":       limit_us = 350;
+      "halving":           limit_us = 500;
+      "overflow":          limit_us = 200;
+      "duplicates_glints": limit_us = 500;
+      default:             limit_us = 300;
+    endcase
     void'($value$plusargs("timeout_us=%d", limit_us));
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: run not finished after %0d us of simulated time", limit_us));
