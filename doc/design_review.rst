@@ -44,11 +44,11 @@ R9     medium    All 16 scan pins were taken by ``clk_core``           ``scan_in
 R10    medium    The outline was fixed at seven taps before the tap    Trial syntheses at five and seven taps come first;    sizing run record; floorplan check
                  count was chosen, and five taps gave 43.5%            the outline follows the chosen count.                 in CI
                  starting utilization.
-S1     high      The duplicate history survived the frame end. A       The history is cleared when the merge forwards the    bench ``duplicates``; model tests
-                 steady lamp reported by engine 0 in one frame and     frame marker.
+S1     high      The duplicate history survived the frame end. A       The history is cleared when the merge forwards the    bench ``duplicates_glints``;
+                 steady lamp reported by engine 0 in one frame and     frame marker.                                         model tests
                  by engine 1 in the next was dropped as a duplicate
                  in every later frame and then pruned.
-S2     high      No field counted frames, so four glints in one        ``frames`` counts frames with a hit (3 bits, from     bench ``duplicates`` (glint scene);
+S2     high      No field counted frames, so four glints in one        ``frames`` counts frames with a hit (3 bits, from     bench ``duplicates_glints``;
                  tile in one frame confirmed a lamp.                   the old 7-bit age), and confirmation needs a          model tests
                                                                        programmable minimum of it.
 S3     high      A long lamp-stream stall filled an engine FIFO, so    The line store takes a frame's first beat only        bench ``overflow``; FIFO assertion
