@@ -75,7 +75,17 @@ export SCAN_NO_END = *sync_stage1*
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/check_placed.tcl
 
 # Clock tree
-# Repair runs in POST_CTS_TCL on the constraints reloaded with the tree built.
+# Skew is held to 30 ps, the spread that sign-off allows the registers at the
+# ports. The DoG buffers' clock pins leave the tree before it is built and come
+# back on buffers of their own, tapped from the register tree where the block's
+# hold shortfall is least. SRAM_CLOCK_LEAD (ps) is the lead that the shortlist
+# of taps aims at. Repair runs in POST_CTS_TCL on the constraints reloaded with
+# the tree built.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
+export SRAM_CLOCK_MASTERS = fakeram_256x128
+export SRAM_CLOCK_LEAD = 50
+export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 

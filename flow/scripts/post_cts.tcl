@@ -9,7 +9,14 @@ set ::clock_tree_built 1
 source $::env(BLOCK_SDC)
 estimate_parasitics -placement
 
+# SRAM clock pins back on the tree, when pre_cts.tcl took them off
+if {[info exists ::sram_clock_pins]} {
+    source [file join [file dirname [info script]] sram_clock_tap.tcl]
+}
+
+set cells_before [llength [[ord::get_db_block] getInsts]]
 repair_timing_helper
+utl::info FLW 966 "timing repair added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] cells"
 
 detailed_placement
 check_placement -verbose
