@@ -19,6 +19,8 @@ module merge (
   input          out_ready,
   output [50:0]  out_data,
 
+  input          summary_written,
+
   output         markers_in,
   output [15:0]  frame_candidates,
   output [15:0]  frame_duplicates,
@@ -56,6 +58,9 @@ module merge (
   wire        decide_advance;
   wire        decide_process;
   wire        decide_marker;
+  wire        decide_completes;
+  wire        decide_hold;
+  reg         summary_owed;
   wire [15:0] evicted;
   wire        duplicate;
   wire        accept;
@@ -163,8 +168,8 @@ module merge (
 
   // decide stage
   assign output_free = ~output_valid | out_ready;
-  assign decide_advance = ~decide_valid | output_free;
-  assign decide_process = decide_valid & output_free;
+  assign decide_advance = ~decide_valid | (output_free & ~decide_hold);
+  assign decide_process = decide_valid & output_free & ~decide_hold;
   assign decide_marker = decide_item[50];
 
   always @(posedge clk_core) begin
@@ -207,7 +212,23 @@ module merge (
 
   // end-of-frame markers
   assign engine_bit = 4'd1 << decide_engine;
-  assign forward = decide_process & decide_marker & ((markers_seen | engine_bit) == 4'hf);
+  assign decide_completes = decide_marker & ((markers_seen | engine_bit) == 4'hf);
+  assign forward = decide_process & decide_completes;
+
+  // The marker that completes a frame waits until the map has written the previous frame's
+  // summary beat. Otherwise a next frame with few candidates is closed here while the map
+  // still sweeps, and the snapshot copies that frame's counts and line flags.
+  assign decide_hold = decide_completes & summary_owed;
+
+  always @(posedge clk_core) begin
+    if (!rst_n) begin
+      summary_owed <= 1'b0;
+    end else if (forward) begin
+      summary_owed <= 1'b1;
+    end else if (summary_written) begin
+      summary_owed <= 1'b0;
+    end
+  end
 
   always @(posedge clk_core) begin
     if (!rst_n || forward) begin

@@ -269,6 +269,7 @@ module tld (
     .out_valid        (merge_valid),
     .out_ready        (merge_ready),
     .out_data         (merge_data),
+    .summary_written  (summary_written),
     .markers_in       (markers_in),
     .frame_candidates (frame_candidates),
     .frame_duplicates (frame_duplicates),
