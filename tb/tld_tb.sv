@@ -1483,6 +1483,9 @@ module tld_tb;
   // between the clocks
 
   localparam int MINIMUM_RESET_PS = 16000;
+
+  // first offset of the commit sweeps, for diagnosis
+  int window_first = 0;
   localparam int HCLK_RESET_CYCLES = 7;
 
   // one contiguous run of ones in a sequence: its first and last index, or -1
@@ -1544,6 +1547,10 @@ module tld_tb;
     checked = 1'b0;
     for (int trial = 0; trial < trials; trial++) begin
       what = $sformatf("reset_window: hresetn %0d cycles after the commit", trial);
+      if (trial < window_first) begin
+        invalid.push_back(1'b0);
+        continue;
+      end
       core_cycles(random_below(random_state, 8));
       u_ahb.lock();
       aligned_commit(what);
@@ -1577,8 +1584,11 @@ module tld_tb;
     if (last == trials - 1) begin
       fail("reset_window: the window with the configuration invalid reaches the end of the hresetn sweep");
     end
-    if (last - first + 1 < 35) begin
-      fail($sformatf("reset_window: configuration invalid for hresetn at offsets %0d to %0d only, shorter than the 32-cycle load and three cycles",
+    // The request is an hclk flop, so an hclk reset can lower it only after it
+    // has been high for one hclk cycle, and the first cycles of the load
+    // cannot be reached.
+    if (last - first + 1 < 35 - 2500 / core_period_ps) begin
+      fail($sformatf("reset_window: configuration invalid for hresetn at offsets %0d to %0d only, shorter than the 32-cycle load and three cycles, less one hclk cycle",
                      first, last));
     end
     $display("reset_window: hresetn cut the commit at offsets %0d to %0d of %0d", first, last, trials);
@@ -1827,6 +1837,7 @@ module tld_tb;
     int trials;
     part = "all";
     void'($value$plusargs("window=%s", part));
+    void'($value$plusargs("window_first=%d", window_first));
     load_case(case_name);
     if (frame_count < 2) begin
       fail("reset_window: the case needs two frames or more");
