@@ -403,8 +403,9 @@ passes it: the merge when it forwards the marker, the map when it takes it, and 
 store's error flags when the merge has taken all four markers. When the sweep writes the
 frame's summary beat into the lamp FIFO, these counts with the frame number and the lamp
 count are copied into the snapshot, which crosses to ``hclk`` (see Clock crossings). At that
-moment no unit has yet seen the next frame's marker, because the next frame's candidates wait
-at the map until the sweep has finished. A snapshot taken later, when the summary beat leaves
+moment no unit has yet seen the next frame's marker: the merge holds the marker that completes
+a frame until the previous frame's summary beat has been written, so a short frame whose few
+candidates fit in the buffers ahead of the map cannot overtake the sweep. A snapshot taken later, when the summary beat leaves
 a held-off stream, could mix in the next frame's counts.
 
 Registers and configuration
