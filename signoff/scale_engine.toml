@@ -26,3 +26,8 @@ name = "fakeram7_2048x39"
 
 [[macro]]
 name = "fakeram7_256x256"
+
+[files]
+synth = "build/scale_engine/synth/scale_engine.v"
+def = "build/scale_engine/flow/results/6_final.def"
+gds = "build/scale_engine/flow/results/6_final.gds"
