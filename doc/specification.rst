@@ -570,8 +570,14 @@ Clock, power and scan
 The top's ``clk_core`` tree starts at the north-edge pin and reaches the top's flops, the 14
 top SRAMs and the four engine clock pins. Each engine pin is reached early by that engine's own
 insertion delay, so flops in both levels see the same arrival. SRAM clock pins hang on the
-register tree about 50 ps ahead of the flops around them, which covers the macros' 50 ps input
-hold without chains of hold buffers. The ``hclk`` tree covers the register file only.
+register tree, not on a separate macro tree. The plan tapped them about 50 ps ahead of the
+flops around them to cover the macros' 50 ps input hold, but the SRAM views are typical-only:
+their 218 ps clock-to-output stays fixed while the register tree's latency nearly doubles at
+the slow corner, so an early tap breaks hold on the read side. Each SRAM clock pin therefore
+takes the tap, among the nearest tree nets, that leaves the least hold to repair over the whole
+level. On the engine that gave leads of -3 to +9 ps and cut the hold buffers on SRAM inputs
+from 102 to 4 (see the engine clock tree run record). The ``hclk`` tree covers the register
+file only.
 
 The top grid has M8 (horizontal) and M9 (vertical) straps with stacked vias to the M1 and M2
 rails, to the engines' M6 pins and to the SRAMs' M4 pins. The static IR-drop limit of 3% per
