@@ -896,8 +896,18 @@ module tld_tb;
     end
     $display("[%0.3f ns] resets: rst_core_n asserted at raw beat %0d with lamp_tvalid high", $realtime, u_raw.next);
 
+    // The reset falls one cycle after a beat is taken, so the third edge after
+    // it, the first that the ports must see gated, is the one at which the
+    // unpacker would take its next beat.
     hold_ps = 16000 + random_below(random_state, 8000);
     u_ahb.lock();
+    start = core_cycle;
+    do begin
+      @(posedge clk_core);
+      if (core_cycle - start > 1000) begin
+        fail("resets: no raw beat taken in frame 1");
+      end
+    end while (!(raw_tvalid === 1'b1 && raw_tready === 1'b1));
     @(posedge clk_core);
     #((core_period_ps * (20 + random_below(random_state, 60)) / 100) / 1000.0);
     rst_core_n = 1'b0;
