@@ -133,3 +133,4 @@ clean:
 FORCE:
 
 include tools/equiv.mk
+include checks/checks.mk
