@@ -134,3 +134,4 @@ FORCE:
 
 include tools/equiv.mk
 include checks/checks.mk
+include tools/xcheck.mk

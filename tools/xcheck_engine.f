@@ -1,0 +1,2 @@
+tb/models/fakeram_256x128.v
+checks/reset_xcheck_engine.sv
