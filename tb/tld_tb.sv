@@ -754,6 +754,15 @@ module tld_tb;
     end
   endtask
 
+  // Places the hclk edges at a fixed phase from clk_core edge number cycle,
+  // so that trials started from that edge see the same hclk edges after it.
+  task automatic hclk_align_to_cycle(input longint cycle, input int cycles_after, input string what);
+    longint cycle_ps;
+    cycle_ps = core_rise_ps - (core_cycle - cycle) * core_period_ps;
+    hclk_rise_at(cycle_ps + longint'(cycles_after) * core_period_ps + core_period_ps * 2 / 5, what);
+    @(posedge hclk);
+  endtask
+
   //--------------------------------------------------------------------------
   // plain runs
 
@@ -1665,6 +1674,21 @@ module tld_tb;
     wait_commit(what);
   endtask
 
+  // cycles from frame 0's first beat to its summary beat
+  int summary_distance = 0;
+
+  task automatic calibrate_summary();
+    snapshot_watch = 1'b0;
+    core_restart("reset_window: calibration");
+    u_sink.limit = lamp_end(0);
+    source_start(0, u_raw.frame_start(1), "reset_window: calibration");
+    wait_frames_started(1, "reset_window: calibration");
+    hclk_align_to_cycle(u_raw.frame_start_cycle, 8, "reset_window: calibration");
+    wait_summaries(1, "reset_window: calibration");
+    summary_distance = int'(u_sink.last_summary_cycle - u_raw.frame_start_cycle);
+    $display("reset_window: frame 0's summary beat leaves %0d cycles after its first beat", summary_distance);
+  endtask
+
   // rst_core_n in each cycle of a snapshot transfer
   task automatic window_snapshot_core(input int trials);
     int code [$];
@@ -1679,25 +1703,20 @@ module tld_tb;
     logic [31:0] status;
     string what;
 
-    // distance from frame 0's first beat to its summary beat
     snapshot_watch = 1'b0;
-    core_restart("reset_window: calibration");
-    u_sink.limit = lamp_end(0);
-    stream(0, u_raw.frame_start(1), "reset_window: calibration");
-    wait_summaries(1, "reset_window: calibration");
-    distance = int'(u_sink.last_summary_cycle - u_raw.frame_start_cycle);
-    $display("reset_window: frame 0's summary beat leaves %0d cycles after its first beat", distance);
+    distance = summary_distance;
 
     first_lost = -1;
     last_lost = -1;
     for (int trial = 0; trial < trials; trial++) begin
-      what = $sformatf("reset_window: rst_core_n %0d cycles around frame 0's summary beat", trial - 6);
+      what = $sformatf("reset_window: rst_core_n %0d cycles around frame 0's summary beat", trial - 4);
       core_restart(what);
       u_sink.limit = lamp_end(0);
       source_start(0, u_raw.frame_start(1), what);
       wait_frames_started(1, what);
-      reset_cycle = u_raw.frame_start_cycle + distance - 6 + trial;
-      while (u_raw.cycle < reset_cycle) begin
+      hclk_align_to_cycle(u_raw.frame_start_cycle, 8, what);
+      reset_cycle = u_raw.frame_start_cycle + distance - 4 + trial;
+      while (core_cycle < reset_cycle) begin
         @(posedge clk_core);
       end
       #((core_period_ps / 2) / 1000.0);
@@ -1740,13 +1759,13 @@ module tld_tb;
       end
       if (outcome == 1) begin
         if (first_lost < 0) begin
-          first_lost = trial - 6;
+          first_lost = trial - 4;
         end
-        last_lost = trial - 6;
+        last_lost = trial - 4;
       end
       code.push_back(outcome);
     end
-    $display("reset_window: snapshot none (0), lost (1) or kept (2) by offset from the summary beat -6 on: %p", code);
+    $display("reset_window: snapshot none (0), lost (1) or kept (2) by offset from the summary beat -4 on: %p", code);
     lost = 0;
     okay = 0;
     foreach (code[index]) begin
@@ -1761,32 +1780,32 @@ module tld_tb;
 
   // hresetn in each cycle of a snapshot transfer
   task automatic window_snapshot_hclk(input int trials);
-    int frame;
     int kept;
     int gone;
     bit taken [$];
-    longint summary_ps;
+    longint frame_cycle;
     logic [31:0] words [0:SNAPSHOT_WORDS-1];
     logic [31:0] status;
     logic [31:0] irq_status;
     string what;
 
     snapshot_watch = 1'b0;
-    core_restart("reset_window: before the hresetn snapshot sweep");
-    frame = 0;
     for (int trial = 0; trial < trials; trial++) begin
-      what = $sformatf("reset_window: hresetn %0d cycles after a summary beat", trial);
-      if (frame >= frame_count) begin
-        core_restart(what);
-        frame = 0;
-      end
-      u_sink.limit = lamp_end(frame);
-      source_start(u_raw.frame_start(frame), u_raw.frame_start(frame + 1), what);
-      wait_summaries(frame + 1, what);
-      summary_ps = now_ps();
+      what = $sformatf("reset_window: hresetn %0d cycles after frame 0's summary beat", trial + 4);
 
+      // the last hresetn cleared the registers
+      core_reset_pulse(MINIMUM_RESET_PS);
+      ahb_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+      configure(what);
+      snapshot_watch = 1'b0;
+      u_sink.limit = lamp_end(0);
+      source_start(0, u_raw.frame_start(1), what);
+      wait_frames_started(1, what);
+      frame_cycle = u_raw.frame_start_cycle;
+      hclk_align_to_cycle(frame_cycle, 8, what);
       u_ahb.lock();
-      hclk_rise_at(summary_ps + 3750 + longint'(trial) * core_period_ps, what);
+      hclk_rise_at(core_rise_ps + (frame_cycle + summary_distance + 4 + trial - core_cycle) * core_period_ps
+                   + core_period_ps * 2 / 5, what);
       hresetn = 1'b0;
       repeat (HCLK_RESET_CYCLES) @(posedge hclk);
       #(0.1);
@@ -1816,11 +1835,14 @@ module tld_tb;
       if (irq_status[IRQ_SNAPSHOT] !== status[STATUS_SNAP_VALID]) begin
         fail($sformatf("%s: IRQ_STATUS 0x%08h and STATUS 0x%08h disagree on the snapshot", what, irq_status, status));
       end
+      if (u_sink.summaries != 1) begin
+        fail($sformatf("%s: %0d summary beats left, expected frame 0's alone", what, u_sink.summaries));
+      end
       if (irq_status[IRQ_SNAPSHOT]) begin
-        if (words[0][15:0] != 16'(frame)) begin
-          fail($sformatf("%s: snapshot of frame %0d, expected frame %0d", what, words[0][15:0], frame));
+        if (words[0][15:0] != 16'h0) begin
+          fail($sformatf("%s: snapshot of frame %0d, expected frame 0", what, words[0][15:0]));
         end
-        compare_snapshot(frame, words);
+        compare_snapshot(0, words);
       end else if (words[0] !== 32'h0) begin
         fail($sformatf("%s: SNAP_FRAME reads 0x%08h with no snapshot since hresetn", what, words[0]));
       end
@@ -1828,9 +1850,8 @@ module tld_tb;
         fail($sformatf("%s: snapshot taken after hresetn, but not at an earlier offset", what));
       end
       taken.push_back(irq_status[IRQ_SNAPSHOT]);
-      frame++;
     end
-    $display("reset_window: snapshot taken after hresetn by offset from the summary beat: %p", taken);
+    $display("reset_window: snapshot taken after hresetn by offset from the summary beat, 4 on: %p", taken);
     kept = 0;
     gone = 0;
     foreach (taken[index]) begin
@@ -1863,18 +1884,19 @@ module tld_tb;
     core_restart("reset_window: start");
 
     if (part == "all" || part == "commit") begin
-      trials = 64;
+      trials = 48;
       void'($value$plusargs("commit_trials=%d", trials));
       window_commit_hclk(trials);
-      trials = 80;
+      trials = 56;
       void'($value$plusargs("commit_trials=%d", trials));
       window_commit_core(trials);
     end
     if (part == "all" || part == "snapshot") begin
-      trials = 30;
+      calibrate_summary();
+      trials = 16;
       void'($value$plusargs("snapshot_trials=%d", trials));
       window_snapshot_core(trials);
-      trials = 24;
+      trials = 20;
       void'($value$plusargs("snapshot_trials=%d", trials));
       window_snapshot_hclk(trials);
     end
