@@ -57,6 +57,10 @@
       "rtl/top/commit_apply.v",
       "rtl/top/snapshot_send.v",
       "rtl/top/tld.v",
+      "tb/models/fakeram7_2048x39.v",
+      "tb/models/fakeram7_256x256.v",
+      "tb/models/fakeram_256x128.v",
+      "tb/models/ICGx1_ASAP7_75t_R.v",
       "tb/bench_pkg.sv",
       "tb/ahb_master.sv",
       "tb/raw_source.sv",
@@ -71,7 +75,16 @@
     "instance": "dut.u_engine0",
     "plusargs": [
       "+test=workload",
-      "+test=map_rate"
+      "+test=map_rate",
+      "+test=lamps_held +seed=1",
+      "+test=resets +seed=2",
+      "+test=reset_window +window=commit +seed=3",
+      "+test=reset_window +window=snapshot +seed=4",
+      "+test=commit_held +seed=5",
+      "+test=halving +raw_valid=80 +lamp_ready=80 +seed=6",
+      "+test=overflow +seed=7",
+      "+test=duplicates_glints",
+      "+test=errors +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

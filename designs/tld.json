@@ -69,6 +69,10 @@
   "bench": {
     "top": "tld_tb",
     "files": [
+      "tb/models/fakeram7_2048x39.v",
+      "tb/models/fakeram7_256x256.v",
+      "tb/models/fakeram_256x128.v",
+      "tb/models/ICGx1_ASAP7_75t_R.v",
       "tb/bench_pkg.sv",
       "tb/ahb_master.sv",
       "tb/raw_source.sv",
@@ -82,7 +86,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=map_rate"
+      "+test=map_rate",
+      "+test=lamps_held +seed=1",
+      "+test=resets +seed=2",
+      "+test=reset_window +window=commit +seed=3",
+      "+test=reset_window +window=snapshot +seed=4",
+      "+test=commit_held +seed=5",
+      "+test=halving +raw_valid=80 +lamp_ready=80 +seed=6",
+      "+test=overflow +seed=7",
+      "+test=duplicates_glints",
+      "+test=errors +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
