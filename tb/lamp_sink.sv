@@ -46,6 +46,7 @@ module lamp_sink
   longint last_beat_cycle = -1;
   longint last_summary_cycle = -1;
   int     summaries = 0;
+  longint summary_cycle [0:FRAME_DEPTH-1];
 
   longint refused_cycles = 0;
   int     refusal = 0;
@@ -165,6 +166,7 @@ module lamp_sink
         if (tlast === 1'b1) begin
           summaries++;
           last_summary_cycle = cycle;
+          summary_cycle[int'(tdata[111:96]) % FRAME_DEPTH] = cycle;
         end
         waiting = 1'b0;
       end else if (tvalid === 1'b1 && tready === 1'b1) begin
@@ -183,6 +185,7 @@ module lamp_sink
         if (tlast === 1'b1) begin
           summaries++;
           last_summary_cycle = cycle;
+          summary_cycle[int'(tdata[111:96]) % FRAME_DEPTH] = cycle;
         end
         waiting = 1'b0;
       end else if (tvalid === 1'b1) begin

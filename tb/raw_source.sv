@@ -47,6 +47,10 @@ module raw_source
   longint rate_cycles = 0;
   int     rate_frames = 0;
 
+  // cycle of the last beat taken in each frame since the last restart
+  longint frame_last_cycle [0:FRAME_DEPTH-1];
+  int     frame_index = -1;
+
   int burst_position = 0;
 
   initial begin
@@ -136,6 +140,7 @@ module raw_source
       taken++;
       last_taken_cycle = cycle;
       if (tuser) begin
+        frame_index++;
         frame_start_cycle = cycle;
         frame_start_index = next;
         if (rate_enable) begin
@@ -148,6 +153,9 @@ module raw_source
       if (rate_in_frame) begin
         rate_beats++;
         rate_last = cycle;
+      end
+      if (frame_index >= 0 && frame_index < FRAME_DEPTH) begin
+        frame_last_cycle[frame_index] = cycle;
       end
       next++;
     end

@@ -561,6 +561,7 @@ module tld_tb;
     hclk_cycles(2);
     outputs_known = 1'b1;
     frames_started = 0;
+    u_raw.frame_index = -1;
     u_sink.summaries = 0;
     snapshot_next = 0;
     snapshot_resync = 1'b0;
@@ -662,7 +663,33 @@ module tld_tb;
     restart_outputs();
   endtask
 
+  // The sweep gives every record of a bank a two-cycle slot, 3,840 cycles in
+  // all, so a frame's summary beat leaves at least that long after its last
+  // beat, and not much later while lamp_tready stays high.
+  task automatic check_sweep_length(input string what);
+    longint length;
+    longint shortest;
+    longint longest;
+    shortest = 1 << 30;
+    longest = 0;
+    for (int frame = 0; frame < frame_count; frame++) begin
+      length = u_sink.summary_cycle[frame] - u_raw.frame_last_cycle[frame];
+      if (length < shortest) begin
+        shortest = length;
+      end
+      if (length > longest) begin
+        longest = length;
+      end
+    end
+    $display("%s: summary beats leave %0d to %0d cycles after their frame's last beat", what, shortest, longest);
+    if (shortest < 3840 || longest > 3840 + 400) begin
+      fail($sformatf("%s: summary beats leave %0d to %0d cycles after their frame's last beat, the sweep takes 3,840",
+                     what, shortest, longest));
+    end
+  endtask
+
   task automatic restart_outputs();
+    u_raw.frame_index = -1;
     u_sink.index = 0;
     u_sink.limit = lamp_count;
     u_sink.summaries = 0;
@@ -780,6 +807,7 @@ module tld_tb;
     if (u_raw.rate_cycles == 0) begin
       fail("workload: no frame was measured");
     end
+    check_sweep_length("workload");
     permille = (1000 * u_raw.rate_columns) / u_raw.rate_cycles;
     $display("workload: %0d columns in %0d cycles over %0d frames", u_raw.rate_columns, u_raw.rate_cycles,
              u_raw.rate_frames);
@@ -801,6 +829,12 @@ module tld_tb;
   endtask
 
   // R8: frame 0 exact, later frames by their counts, with the lamp stream held off
+  // R1, R2: exact records, and the sweep at one slot per two cycles
+  task automatic run_map_rate();
+    run_case(case_name);
+    check_sweep_length("map_rate");
+  endtask
+
   task automatic run_overflow();
     int first;
     longint start;
@@ -1936,7 +1970,7 @@ module tld_tb;
     clocks_running = 1'b1;
     case (test_name)
       "workload":    run_workload();
-      "map_rate":    run_plain(case_name);
+      "map_rate":    run_map_rate();
       "lamps_held":  run_lamps_held();
       "resets":      run_resets();
       "reset_window": run_reset_window();
