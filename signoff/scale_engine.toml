@@ -31,3 +31,10 @@ name = "fakeram7_256x256"
 synth = "build/scale_engine/synth/scale_engine.v"
 def = "build/scale_engine/flow/results/6_final.def"
 gds = "build/scale_engine/flow/results/6_final.gds"
+
+# Scan flops and chains come after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched after the first global placement"
