@@ -154,6 +154,8 @@ module tld_tb;
   bit snapshot_lost_allowed = 1'b0;
   int snapshot_next = 0;
   int snapshot_frame_offset = 0;
+  // frame whose snapshot follows one that was not copied, so has MISSED set
+  int snapshot_missed_frame = -1;
   int snapshot_target = 0;
   int snapshot_checked = 0;
   int snapshot_lost = 0;
@@ -373,6 +375,7 @@ module tld_tb;
     check_ready_spacing = (name != "errors") && test_name != "resets" && test_name != "reset_window";
     snapshot_target = snapshot_count;
     snapshot_frame_offset = 0;
+    snapshot_missed_frame = -1;
     snapshot_checked = 0;
     $display("case %s: %0d register writes, %0d raw beats, %0d lamp beats, %0d frames, %0d snapshots",
              name, reg_count, raw_count, lamp_count, frame_count, snapshot_count);
@@ -446,8 +449,13 @@ module tld_tb;
         fail($sformatf("IRQ_STATUS.FRAME_ERROR is %b for snapshot flags %h", status[IRQ_FRAME_ERROR],
                        words[0][19:16]));
       end
-      if (frame != snapshot_next && !snapshot_resync) begin
+      if (frame != snapshot_next && !snapshot_resync
+          && !(snapshot_next == snapshot_missed_frame - 1 && frame == snapshot_missed_frame)) begin
         fail($sformatf("snapshot of frame %0d arrived, expected frame %0d", frame, snapshot_next));
+      end
+      if (snapshot_next == snapshot_missed_frame - 1 && frame != snapshot_missed_frame) begin
+        fail($sformatf("snapshot of frame %0d arrived, while frame %0d's should not have been copied", frame,
+                       snapshot_next));
       end
       if (frame - snapshot_frame_offset >= snapshot_count || frame < snapshot_frame_offset) begin
         fail($sformatf("snapshot of frame %0d, but the case has %0d from frame %0d on", frame, snapshot_count,
@@ -483,6 +491,9 @@ module tld_tb;
       expected[word] = case_snapshots[frame * SNAPSHOT_WORDS + word];
     end
     expected[0][15:0] = expected[0][15:0] + 16'(snapshot_frame_offset);
+    if (frame + snapshot_frame_offset == snapshot_missed_frame) begin
+      expected[0][16] = 1'b1;
+    end
     if (!counts_only || frame == 0) begin
       for (int word = 0; word < SNAPSHOT_WORDS; word++) begin
         if (words[word] !== expected[word]) begin
@@ -602,8 +613,12 @@ module tld_tb;
 
   // streams beats first .. last-1 and returns once they are all taken
   task automatic stream(input int first, input int last, input string what, input int limit_cycles = 2000000);
-    longint start;
     source_start(first, last, what);
+    wait_source(what, limit_cycles);
+  endtask
+
+  task automatic wait_source(input string what, input int limit_cycles = 2000000);
+    longint start;
     start = core_cycle;
     while (!u_raw.idle()) begin
       @(posedge clk_core);
@@ -829,6 +844,40 @@ module tld_tb;
   endtask
 
   // R8: frame 0 exact, later frames by their counts, with the lamp stream held off
+  // R7, and a summary beat written while the previous snapshot is in transfer:
+  // hclk stops for 5 us just after frame 20's summary beat, so frame 21's
+  // counts are not copied and frame 22's snapshot has MISSED set.
+  task automatic run_halving();
+    int percent;
+    if ($value$plusargs("raw_valid=%d", percent)) begin
+      u_raw.pattern = u_raw.PATTERN_RANDOM;
+      u_raw.valid_percent = percent;
+    end
+    if ($value$plusargs("lamp_ready=%d", percent)) begin
+      u_sink.pattern = u_sink.PATTERN_RANDOM;
+      u_sink.ready_percent = percent;
+    end
+    load_case(case_name);
+    if (frame_count < 24) begin
+      fail("halving: the case needs 24 frames or more");
+    end
+    power_up();
+    configure("halving: configure");
+    source_start(0, raw_count, "start of the case");
+    wait_summaries(21, "halving: frame 20");
+    u_ahb.lock();
+    @(negedge hclk);
+    hclk_stretch_ps = 5000000;
+    @(posedge hclk);
+    u_ahb.unlock();
+    snapshot_missed_frame = 22;
+    wait_source("halving");
+    wait_outputs("halving");
+    if (snapshot_checked != snapshot_count - 1) begin
+      fail($sformatf("halving: %0d snapshots checked, expected all but frame 21's", snapshot_checked));
+    end
+  endtask
+
   // R1, R2: exact records, and the sweep at one slot per two cycles
   task automatic run_map_rate();
     run_case(case_name);
@@ -1975,7 +2024,7 @@ module tld_tb;
       "resets":      run_resets();
       "reset_window": run_reset_window();
       "commit_held": run_commit_held();
-      "halving":     run_plain(case_name);
+      "halving":     run_halving();
       "overflow":    run_overflow();
       "duplicates_glints": run_duplicates_glints();
       "errors":      run_errors();
