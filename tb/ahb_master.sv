@@ -49,6 +49,11 @@ module ahb_master
   // abort drives IDLE at the next edge and drops the rest of the list
   bit abort = 1'b0;
 
+  // The slave ignores hburst and hprot and decodes every beat on its own, so
+  // they are drawn at random, and back-to-back beats after the first go as SEQ.
+  bit vary_control = 1'b0;
+  logic [31:0] random_state = 32'h00AB_C0DE;
+
   bit busy = 1'b0;
   bit trace = 1'b0;
   int unsigned transfers_done = 0;
@@ -98,7 +103,7 @@ module ahb_master
 
   // Outputs change a little after the edge, so that every simulator settles
   // the slave's input logic from them before the next edge.
-  task automatic drive_address(input int index);
+  task automatic drive_address(input int index, input bit follows);
     #(DRIVE_DELAY);
     hsel   = list_select[index];
     haddr  = list_address[index];
@@ -106,6 +111,14 @@ module ahb_master
     hwrite = list_write[index];
     hsize  = list_size[index];
     hburst = (list_trans[index] == HTRANS_SEQ) ? 3'd1 : 3'd0;
+    hprot  = 4'b0011;
+    if (vary_control) begin
+      hburst = 3'(random_next(random_state));
+      hprot  = 4'(random_next(random_state));
+      if (follows && list_trans[index] == HTRANS_NONSEQ && random_next(random_state) % 2 == 0) begin
+        htrans = HTRANS_SEQ;
+      end
+    end
   endtask
 
   task automatic drive_idle();
@@ -143,7 +156,7 @@ module ahb_master
     first_error  = 1'b0;
 
     if (list_length > 0) begin
-      drive_address(0);
+      drive_address(0, 1'b0);
       address_slot = 0;
       issue        = 1;
     end
@@ -201,7 +214,7 @@ module ahb_master
       wait_cycles = 0;
       first_error = 1'b0;
       if (issue < list_length) begin
-        drive_address(issue);
+        drive_address(issue, data_slot >= 0);
         address_slot = issue;
         issue++;
       end else begin

@@ -2014,6 +2014,8 @@ module tld_tb;
     random_state = 32'(seed) * 32'h9E37_79B9 + 32'h7F4A_7C15;
     u_raw.random_state = random_next(random_state);
     u_sink.random_state = random_next(random_state);
+    u_ahb.random_state = random_next(random_state);
+    u_ahb.vary_control = 1'b1;
     $display("test %s, seed %0d, clk_core period %0d ps, hclk period 2500 ps", test_name, seed, core_period_ps);
 
     clocks_running = 1'b1;
