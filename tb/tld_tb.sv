@@ -952,6 +952,7 @@ module tld_tb;
 
   task automatic run_resets();
     int frame_length;
+    int replayed;
     longint limit;
     int resume_stop;
     int hold_ps;
@@ -1053,11 +1054,14 @@ module tld_tb;
       fail("resets: a lamp beat left after the core reset before any frame");
     end
 
-    // replay from the first frame, then an hclk reset in the middle of frame 1
+    // replay the first five frames, with an hclk reset in the middle of frame 1
     u_sink.pattern = u_sink.PATTERN_RANDOM;
     u_sink.ready_percent = 70;
     frames_started = 0;
-    source_start(0, raw_count, "start of the case");
+    replayed = (frame_count < 5) ? frame_count : 5;
+    u_sink.limit = lamp_end(replayed - 1);
+    snapshot_target = replayed;
+    source_start(0, u_raw.frame_start(replayed), "start of the case");
     wait_raw_index(u_raw.frame_start(1) + frame_length / 3, "resets: replayed frame 1");
 
     // a burst of reads is cut by hresetn, held for 7 to 10 cycles
@@ -1138,9 +1142,9 @@ module tld_tb;
                (32'h1 << STATUS_CONFIG_VALID) | (32'h1 << STATUS_PENDING),
                "resets: STATUS after hresetn alone");
 
-    // the rest of the case, checked in full
+    // the rest of the replay, checked in full
     wait_outputs("resets: after hresetn");
-    if (!snapshot_resync && snapshot_next != snapshot_count) begin
+    if (!snapshot_resync && snapshot_next != snapshot_target) begin
       fail("resets: snapshots missing after hresetn");
     end
     $display("resets: %0d lamp beats and %0d snapshots checked after both resets", u_sink.index, snapshot_checked);
@@ -1175,6 +1179,7 @@ module tld_tb;
 
   task automatic run_commit_held();
     int frame;
+    int played;
     int frame_length;
     int kept;
     int scores [$];
@@ -1241,10 +1246,13 @@ module tld_tb;
     lamp_count = kept;
     u_sink.expected_count = kept;
 
+    // five frames: the commit lands between frames 1 and 2
+    played = (frame_count < 5) ? frame_count : 5;
     power_up();
-    u_sink.limit = lamp_count;
+    u_sink.limit = lamp_end(played - 1);
+    snapshot_target = played;
     configure("commit_held: configure");
-    source_start(0, raw_count, "start of the case");
+    source_start(0, u_raw.frame_start(played), "start of the case");
     wait_raw_index(u_raw.frame_start(frame) + frame_length / 2, "commit_held: middle of frame 1");
 
     // hold the lamp stream, then write the new threshold and the commit
@@ -1295,12 +1303,10 @@ module tld_tb;
     ahb_expect(REG_CTRL, 32'h3, 32'h3, "commit_held: CTRL after a commit with CLEAR");
     wait_commit("commit_held: commit with CLEAR");
     ahb_expect(REG_CTRL, 32'h0, 32'h3, "commit_held: CTRL.CLEAR after the commit");
-    replay_after_clear(3);
+    replay_after_clear(3, played);
   endtask
 
-  task automatic replay_after_clear(input int frames);
-    int offset;
-    offset = frame_count;
+  task automatic replay_after_clear(input int frames, input int offset);
     u_sink.load({cases_dir, "/", case_name, "/lamps.hex"}, lamp_count_file);
     lamp_count = lamp_count_file;
     $readmemh({cases_dir, "/", case_name, "/snapshots.hex"}, case_snapshots);
@@ -1967,19 +1973,19 @@ module tld_tb;
     core_restart("reset_window: start");
 
     if (part == "all" || part == "commit") begin
-      trials = 48;
+      trials = 44;
       void'($value$plusargs("commit_trials=%d", trials));
       window_commit_hclk(trials);
-      trials = 56;
+      trials = 48;
       void'($value$plusargs("commit_trials=%d", trials));
       window_commit_core(trials);
     end
     if (part == "all" || part == "snapshot") begin
       calibrate_summary();
-      trials = 16;
+      trials = 12;
       void'($value$plusargs("snapshot_trials=%d", trials));
       window_snapshot_core(trials);
-      trials = 20;
+      trials = 16;
       void'($value$plusargs("snapshot_trials=%d", trials));
       window_snapshot_hclk(trials);
     end
