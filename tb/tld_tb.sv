@@ -1959,8 +1959,8 @@ module tld_tb;
     void'($value$plusargs("window=%s", part));
     void'($value$plusargs("window_first=%d", window_first));
     load_case(case_name);
-    if (frame_count < 2) begin
-      fail("reset_window: the case needs two frames or more");
+    if (frame_count < 3) begin
+      fail("reset_window: the case needs three frames or more");
     end
     power_up();
     configure("reset_window: configure");
@@ -1995,8 +1995,10 @@ module tld_tb;
     ahb_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
     configure("reset_window: final configure");
     u_sink.pattern = u_sink.PATTERN_ALWAYS;
-    stream(0, raw_count, "reset_window: final case");
-    wait_outputs("reset_window: final case");
+    u_sink.limit = lamp_end(2);
+    snapshot_target = 3;
+    stream(0, u_raw.frame_start(3), "reset_window: final frames");
+    wait_outputs("reset_window: final frames");
   endtask
 
 
