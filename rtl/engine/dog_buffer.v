@@ -45,6 +45,7 @@ module dog_buffer (
   reg  [1:0]   next_write_half;
   wire [15:0]  value_row0;
   wire [15:0]  value_row1;
+  integer      position;
 
   // slot of the current column
   assign slot = column_x - 12'd6;
@@ -116,10 +117,14 @@ module dog_buffer (
     end
   end
 
-  // word assembly
+  // Word assembly, one enable per lane. A part-select write at a variable lane
+  // becomes a shift by a negative amount in the synthesized form, and the
+  // simulator gets that form wrong.
   always @(posedge clk) begin
-    if (advance) begin
-      assembly[16*lane +: 16] <= dog_value;
+    for (position = 0; position < 8; position = position + 1) begin
+      if (advance && lane == position) begin
+        assembly[16*position +: 16] <= dog_value;
+      end
     end
   end
 
