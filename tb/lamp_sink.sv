@@ -21,7 +21,6 @@ module lamp_sink
   localparam int PATTERN_HELD    = 3;
 
   logic [128:0] expected [0:LAMP_DEPTH-1];
-  int expected_count = 0;
 
   // beats index .. limit-1 may arrive
   int index = 0;
@@ -66,13 +65,11 @@ module lamp_sink
 
   task automatic load(input string path, input int count);
     $readmemh(path, expected);
-    expected_count = count;
     index = 0;
     limit = count;
   endtask
 
   task automatic load_empty();
-    expected_count = 0;
     index = 0;
     limit = 0;
   endtask

@@ -33,7 +33,6 @@ module raw_source
   // taken beats
   longint cycle = 0;
   int unsigned taken = 0;
-  longint last_taken_cycle = -1;
   longint frame_start_cycle = -1;
   int     frame_start_index = -1;
 
@@ -138,7 +137,6 @@ module raw_source
     // beat taken
     if (tvalid === 1'b1 && tready === 1'b1) begin
       taken++;
-      last_taken_cycle = cycle;
       if (tuser) begin
         frame_index++;
         frame_start_cycle = cycle;

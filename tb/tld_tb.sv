@@ -830,29 +830,28 @@ module tld_tb;
     $display("FIGURE cycles %0d", u_sink.last_summary_cycle - first_cycle);
   endtask
 
-  task automatic run_plain(input string name);
-    int percent;
-    if ($value$plusargs("raw_valid=%d", percent)) begin
-      u_raw.pattern = u_raw.PATTERN_RANDOM;
-      u_raw.valid_percent = percent;
-    end
-    if ($value$plusargs("lamp_ready=%d", percent)) begin
-      u_sink.pattern = u_sink.PATTERN_RANDOM;
-      u_sink.ready_percent = percent;
-    end
-    run_case(name);
-  endtask
 
   // R8: frame 0 exact, later frames by their counts, with the lamp stream held off
+  // +raw_valid=P: valid P% of the cycles; +raw_burst=N +raw_gap=M: N valid cycles, then M idle
+  task automatic raw_pattern_options();
+    int value;
+    if ($value$plusargs("raw_valid=%d", value)) begin
+      u_raw.pattern = u_raw.PATTERN_RANDOM;
+      u_raw.valid_percent = value;
+    end
+    if ($value$plusargs("raw_burst=%d", value)) begin
+      u_raw.pattern = u_raw.PATTERN_BURSTS;
+      u_raw.burst_length = value;
+      void'($value$plusargs("raw_gap=%d", u_raw.gap_length));
+    end
+  endtask
+
   // R7, and a summary beat written while the previous snapshot is in transfer:
   // hclk stops for 5 us just after frame 20's summary beat, so frame 21's
   // counts are not copied and frame 22's snapshot has MISSED set.
   task automatic run_halving();
     int percent;
-    if ($value$plusargs("raw_valid=%d", percent)) begin
-      u_raw.pattern = u_raw.PATTERN_RANDOM;
-      u_raw.valid_percent = percent;
-    end
+    raw_pattern_options();
     if ($value$plusargs("lamp_ready=%d", percent)) begin
       u_sink.pattern = u_sink.PATTERN_RANDOM;
       u_sink.ready_percent = percent;
@@ -931,17 +930,15 @@ module tld_tb;
   // FIFO, so the sweep has to pause. The case has one engine and at most
   // seven candidates a frame, so its lists hold for any source timing.
   task automatic run_lamps_held();
-    int percent;
     u_sink.pattern = u_sink.PATTERN_STALLS;
     u_sink.ready_percent = 50;
     u_sink.stall_min = 200;
     u_sink.stall_max = 20000;
     u_sink.run_min = 10;
     u_sink.run_max = 300;
-    percent = 70;
-    void'($value$plusargs("raw_valid=%d", percent));
     u_raw.pattern = u_raw.PATTERN_RANDOM;
-    u_raw.valid_percent = percent;
+    u_raw.valid_percent = 70;
+    raw_pattern_options();
     run_case(case_name);
     $display("lamps_held: %0d cycles with lamp_tvalid high and lamp_tready low, longest %0d",
              u_sink.refused_cycles, u_sink.longest_refusal);
@@ -1147,7 +1144,8 @@ module tld_tb;
     if (!snapshot_resync && snapshot_next != snapshot_target) begin
       fail("resets: snapshots missing after hresetn");
     end
-    $display("resets: %0d lamp beats and %0d snapshots checked after both resets", u_sink.index, snapshot_checked);
+    $display("resets: %0d lamp beats and %0d snapshots checked after both resets, %0d snapshots lost",
+             u_sink.index, snapshot_checked, snapshot_lost);
 
     // both resets together: as after power-up
     u_sink.pattern = u_sink.PATTERN_ALWAYS;
@@ -1244,7 +1242,6 @@ module tld_tb;
       end
     end
     lamp_count = kept;
-    u_sink.expected_count = kept;
 
     // five frames: the commit lands between frames 1 and 2
     played = (frame_count < 5) ? frame_count : 5;
