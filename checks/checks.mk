@@ -1,4 +1,4 @@
-# Scan shift and reset checks, included by the top-level Makefile
+# Scan shift, reset, timing and floorplan checks, included by the top-level Makefile
 
 CHECKS_BUILD = $(FLOW_ROOT)/build/checks
 
@@ -68,3 +68,127 @@ scan-shift-top: $(TOP_LAYOUT_NETLIST) $(ENGINE_LAYOUT_NETLIST) $(SIM_CELLS)/mode
 	    --netlist $(TOP_LAYOUT_NETLIST) --netlist $(ENGINE_LAYOUT_NETLIST) \
 	    --model tb/models/fakeram_256x128.v --model tb/models/fakeram7_2048x39.v \
 	    --model tb/models/fakeram7_256x256.v --work $(CHECKS_BUILD)/tld/scan_shift
+
+# Timing inputs of the routed levels
+# A whole sign-off run leaves its own netlist and extraction for each corner;
+# where there is none for a corner, the flow's final netlist and parasitics
+# stand in. Netlist and parasitics always come from the same source.
+STA_EXE ?= sta
+STA_THREADS ?= 4
+ENGINE_SIGNOFF_RUN ?= $(FLOW_ROOT)/build/signoff/scale_engine
+TOP_SIGNOFF_RUN ?= $(FLOW_ROOT)/build/signoff/tld
+SRAM_LIBS = $(addprefix $(ASAP7_LIB)/,fakeram_256x128.lib fakeram7_2048x39.lib fakeram7_256x256.lib)
+corner_cell_libs = $(if $(filter slow,$(1)),$(SLOW_CELL_LIBS),$(FAST_CELL_LIBS))
+corner_tag = $(if $(filter slow,$(1)),SS,FF)
+signoff_spef = $(wildcard $(1)/parasitics/$(call corner_tag,$(2)).spef)
+level_netlist = $(if $(call signoff_spef,$(1),$(3)),$(1)/layout/final.v,$(2)/6_final.v)
+level_spef = $(or $(call signoff_spef,$(1),$(3)),$(2)/6_final.spef)
+engine_netlist = $(call level_netlist,$(ENGINE_SIGNOFF_RUN),$(ENGINE_RESULTS),$(1))
+engine_spef = $(call level_spef,$(ENGINE_SIGNOFF_RUN),$(ENGINE_RESULTS),$(1))
+top_netlist = $(call level_netlist,$(TOP_SIGNOFF_RUN),$(TOP_RESULTS),$(1))
+top_spef = $(call level_spef,$(TOP_SIGNOFF_RUN),$(TOP_RESULTS),$(1))
+
+# The flow deletes a level's databases when it reruns it, but not its last
+# netlist and parasitics, so those count only beside a final database.
+final_guard = $(if $(call signoff_spef,$(1),$(3)),true,\
+    test -f $(2)/6_final.odb || { echo "no 6_final.odb in $(2), so its final netlist is stale or missing"; false; })
+engine_guard = $(call final_guard,$(ENGINE_SIGNOFF_RUN),$(ENGINE_RESULTS),$(1))
+top_guard = $(call final_guard,$(TOP_SIGNOFF_RUN),$(TOP_RESULTS),$(1))
+
+# Flat timing of the top with the engines' netlists
+# One session for each corner and mode. Every session runs, and the target
+# fails if any of them found negative slack or could not run.
+FLAT_CORNERS ?= slow fast
+FLAT_MODES ?= func shift
+FLAT_TIMING = $(CHECKS_BUILD)/flat_timing
+
+flat_session = FLAT_CORNER=$(1) FLAT_MODE=$(2) \
+    FLAT_LIBS="$(call corner_cell_libs,$(1)) $(SRAM_LIBS)" \
+    FLAT_ENGINE_NETLIST=$(call engine_netlist,$(1)) FLAT_ENGINE_SPEF=$(call engine_spef,$(1)) \
+    FLAT_TOP_NETLIST=$(call top_netlist,$(1)) FLAT_TOP_SPEF=$(call top_spef,$(1)) \
+    FLAT_SDC=$(FLOW_ROOT)/constraints/tld_$(2).sdc \
+    FLAT_REPORTS=$(FLAT_TIMING)/$(2)_$(1) FLAT_SUMMARY=$(FLAT_TIMING)/$(2)_$(1).txt FLAT_THREADS=$(STA_THREADS) \
+    $(STA_EXE) -no_splash -exit $(FLOW_ROOT)/checks/flat_timing.tcl > $(FLAT_TIMING)/$(2)_$(1).log 2>&1
+
+.PHONY: flat-timing
+flat-timing:
+	@rm -rf $(FLAT_TIMING)
+	@mkdir -p $(FLAT_TIMING)
+	@status=0; \
+	$(foreach corner,$(FLAT_CORNERS),\
+	    echo "$(corner): $(call top_netlist,$(corner)) $(call top_spef,$(corner)), engines $(call engine_netlist,$(corner)) $(call engine_spef,$(corner))" \
+	        >> $(FLAT_TIMING)/summary.txt; \
+	    $(foreach mode,$(FLAT_MODES),\
+	        echo "flat timing, $(mode) mode, $(corner) corner"; \
+	        { { $(call engine_guard,$(corner)) && $(call top_guard,$(corner)); } > $(FLAT_TIMING)/$(mode)_$(corner).log 2>&1 && \
+	            $(call flat_session,$(corner),$(mode)); } || status=1; \
+	        if [ -f $(FLAT_TIMING)/$(mode)_$(corner).txt ]; then \
+	            cat $(FLAT_TIMING)/$(mode)_$(corner).txt >> $(FLAT_TIMING)/summary.txt; \
+	        else \
+	            echo "$(mode) $(corner): did not run, see $(FLAT_TIMING)/$(mode)_$(corner).log" >> $(FLAT_TIMING)/summary.txt; \
+	            tail -n 3 $(FLAT_TIMING)/$(mode)_$(corner).log; \
+	        fi;)) \
+	cat $(FLAT_TIMING)/summary.txt; \
+	exit $$status
+
+# Clock arrival, skew and hold buffers of each level and of the flat top
+# Functional mode, one session for each level and corner.
+CLOCK_CORNERS ?= slow fast
+CLOCK_REPORT = $(CHECKS_BUILD)/clock_report
+
+clock_session = CLOCK_LEVEL=$(1) CLOCK_CORNER=$(2) CLOCK_SUMMARY=$(CLOCK_REPORT)/$(1)_$(2).txt \
+    CLOCK_THREADS=$(STA_THREADS) $(STA_EXE) -no_splash -exit $(FLOW_ROOT)/checks/clock_report.tcl \
+    > $(CLOCK_REPORT)/$(1)_$(2).log 2>&1
+
+clock_inputs_scale_engine = CLOCK_LIBS="$(call corner_cell_libs,$(1)) $(ASAP7_LIB)/fakeram_256x128.lib" \
+    CLOCK_NETLISTS=$(call engine_netlist,$(1)) CLOCK_SPEFS=$(call engine_spef,$(1)) \
+    CLOCK_SDC=$(FLOW_ROOT)/constraints/scale_engine_func.sdc
+clock_inputs_tld = CLOCK_LIBS="$(call corner_cell_libs,$(1)) $(SRAM_LIBS) $(ENGINE_VIEWS)/scale_engine_$(1).lib" \
+    CLOCK_NETLISTS=$(call top_netlist,$(1)) CLOCK_SPEFS=$(call top_spef,$(1)) \
+    CLOCK_SDC=$(FLOW_ROOT)/constraints/tld_func.sdc
+clock_inputs_flat = CLOCK_LIBS="$(call corner_cell_libs,$(1)) $(SRAM_LIBS)" \
+    CLOCK_NETLISTS="$(call engine_netlist,$(1)) $(call top_netlist,$(1))" \
+    CLOCK_SPEFS="$(call top_spef,$(1)) $(call engine_spef,$(1))" \
+    CLOCK_SDC=$(FLOW_ROOT)/constraints/tld_func.sdc
+
+clock_guard_scale_engine = $(call engine_guard,$(1))
+clock_guard_tld = $(call top_guard,$(1))
+clock_guard_flat = $(call engine_guard,$(1)) && $(call top_guard,$(1))
+
+CLOCK_LEVELS ?= scale_engine tld flat
+
+.PHONY: clock-report
+clock-report:
+	@rm -rf $(CLOCK_REPORT)
+	@mkdir -p $(CLOCK_REPORT)
+	@status=0; \
+	$(foreach level,$(CLOCK_LEVELS),$(foreach corner,$(CLOCK_CORNERS),\
+	    echo "clock report, $(level), $(corner) corner"; \
+	    { { $(call clock_guard_$(level),$(corner)); } > $(CLOCK_REPORT)/$(level)_$(corner).log 2>&1 && \
+	        $(call clock_inputs_$(level),$(corner)) $(call clock_session,$(level),$(corner)); } || status=1; \
+	    if [ -f $(CLOCK_REPORT)/$(level)_$(corner).txt ]; then \
+	        cat $(CLOCK_REPORT)/$(level)_$(corner).txt >> $(CLOCK_REPORT)/$(level).txt; \
+	    else \
+	        echo "$(level) $(corner): did not run, see $(CLOCK_REPORT)/$(level)_$(corner).log" >> $(CLOCK_REPORT)/$(level).txt; \
+	        tail -n 3 $(CLOCK_REPORT)/$(level)_$(corner).log; \
+	    fi;)) \
+	cat $(foreach level,$(CLOCK_LEVELS),$(CLOCK_REPORT)/$(level).txt); \
+	exit $$status
+
+# Top floorplan and the utilization of both levels
+# The final layouts where the flow has a final database, else the placed ones.
+# A final DEF without its database is left from an earlier run.
+final_or_placed = $(if $(wildcard $(1)/6_final.odb),$(1)/6_final.def,$(2)/placed.def)
+FLOORPLAN_TOP_DEF ?= $(call final_or_placed,$(TOP_RESULTS),$(TOP_BUILD))
+FLOORPLAN_ENGINE_DEF ?= $(call final_or_placed,$(ENGINE_RESULTS),$(ENGINE_BUILD))
+FLOORPLAN_MEASURE = $(CHECKS_BUILD)/floorplan_measure
+
+.PHONY: floorplan-measure
+floorplan-measure:
+	@mkdir -p $(FLOORPLAN_MEASURE)
+	$(PYTHON) $(FLOW_ROOT)/checks/floorplan_measure.py \
+	    --top-def $(FLOORPLAN_TOP_DEF) --top-config $(TOP_CONFIG) --top-netlist $(TOP_NETLIST) \
+	    --engine-def $(FLOORPLAN_ENGINE_DEF) --engine-config $(ENGINE_CONFIG) --engine-netlist $(ENGINE_NETLIST) \
+	    --cell-lef $(filter-out %tech_1x_201209.lef,$(CELL_LEFS)) \
+	    --macro-lef $(SRAM_LIBS:$(ASAP7_LIB)/%.lib=$(ASAP7_LEF)/%.lef) $(ENGINE_VIEWS)/scale_engine.lef \
+	    --interface $(FLOW_ROOT)/doc/interface.rst --summary $(FLOORPLAN_MEASURE)/summary.txt
