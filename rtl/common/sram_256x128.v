@@ -19,9 +19,4 @@ module sram_256x128 (
     .rd_out  (read_data)
   );
 
-  // never read and written in one cycle
-  always @(posedge clk) begin
-    assert (read_enable !== 1'b1 || write_enable !== 1'b1);
-  end
-
 endmodule

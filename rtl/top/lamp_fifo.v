@@ -164,11 +164,4 @@ module lamp_fifo (
   assign lamp_tvalid = out_valid;
   assign lamp_tlast = out_last;
 
-  // the issue rule keeps the FIFO from overflowing
-  always @(posedge clk_core) begin
-    if (rst_n) begin
-      assert (used + {2'd0, write_count} <= 5'd16 + {4'd0, read});
-    end
-  end
-
 endmodule

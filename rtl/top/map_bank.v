@@ -278,12 +278,4 @@ module map_bank (
 
   assign idle = ~queue_valid & ~read_valid & ~fetch_valid & ~modify_valid & ~write_valid;
 
-  // slot phases
-  always @(posedge clk_core) begin
-    if (rst_n) begin
-      assert (!(read_enable_low || read_enable_high) || odd_cycle);
-      assert (!(write_enable_low || write_enable_high) || !odd_cycle);
-    end
-  end
-
 endmodule

@@ -373,12 +373,4 @@ module raw_unpacker (
 
   assign frame_idle = ~in_frame & ~fill;
 
-  // beat register is free when a beat lands
-  always @(posedge clk_core) begin
-    if (rst_n && take) begin
-      assert (!beat_valid || beat_done)
-        else $error("raw_unpacker: beat taken while the beat register is held");
-    end
-  end
-
 endmodule

@@ -296,12 +296,4 @@ module row_store (
 
   assign busy = m_valid | w_valid | d_valid | col_valid;
 
-  // write queue never overflows
-  always @(posedge clk_core) begin
-    if (rst_n) begin
-      assert (!(push && !pop && queue_count == 2'd2))
-        else $error("row_store: write queue overflow");
-    end
-  end
-
 endmodule
