@@ -127,4 +127,5 @@ $(ENGINE_VIEWS)/scale_engine_fast.lib: $(ENGINE_RESULTS)/$(ENGINE_VIEW_SOURCE).o
 .PHONY: engine-views
 engine-views: $(ENGINE_VIEW_FILES)
 
+include $(FLOW_ROOT)/flow/top_backend.mk
 include $(FLOW_ROOT)/flow/backend.mk

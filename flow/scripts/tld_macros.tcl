@@ -21,7 +21,7 @@ proc macros_of {master_name count} {
         }
     }
     if {[llength $found] != $count} {
-        utl::error FLW 951 "expected $count $master_name, found [llength $found]"
+        utl::error FLW 943 "expected $count $master_name, found [llength $found]"
     }
     return [lmap item [lsort -index 0 $found] {lindex $item 1}]
 }
@@ -55,15 +55,18 @@ place_fixed $engine3 $channel_east $south MY
 
 # Line store
 # Pairs from the channel westward. Within a pair the even row is mirrored, so
-# that both macros' pins face the logic between them.
+# that both macros' pins face the logic between them. All six stand upside
+# down, which brings their clock pins, the top ones of the pin edge, to the
+# south end of the gaps, where the row store's registers gather on the way
+# to the channel.
 set line_srams [macros_of fakeram7_2048x39 6]
 set line_width [plan::microns [[[lindex $line_srams 0] getMaster] getWidth]]
 set pair_east [plan::snap_down [expr {$channel_west - $plan::line_channel_strip}] $plan::site]
 foreach pair {2 1 0} {
     set odd_x [plan::snap_down [expr {$pair_east - $line_width}] $plan::site]
     set even_x [plan::snap_down [expr {$odd_x - $plan::line_pair_gap - $line_width}] $plan::site]
-    place_fixed [lindex $line_srams [expr {2 * $pair}]] $even_x $sram_south MY
-    place_fixed [lindex $line_srams [expr {2 * $pair + 1}]] $odd_x $sram_south R0
+    place_fixed [lindex $line_srams [expr {2 * $pair}]] $even_x $sram_south R180
+    place_fixed [lindex $line_srams [expr {2 * $pair + 1}]] $odd_x $sram_south MX
     set pair_east [expr {$even_x - $plan::line_pair_spacing}]
 }
 
@@ -73,16 +76,47 @@ foreach pair {2 1 0} {
 set map_srams [macros_of fakeram7_256x256 8]
 set map_width [plan::microns [[[lindex $map_srams 0] getMaster] getWidth]]
 set map_height [plan::microns [[[lindex $map_srams 0] getMaster] getHeight]]
-set column_0 [plan::snap_up [expr {$channel_east + $plan::map_channel_strip}] $plan::site]
-set column_1 [plan::snap_up [expr {$column_0 + $map_width + $plan::map_pair_gap}] $plan::site]
-set column_3 [expr {$east - $map_width}]
-set column_2 [plan::snap_down [expr {$column_3 - $plan::map_pair_gap - $map_width}] $plan::site]
-set columns [list $column_0 MY $column_1 R0 $column_2 MY $column_3 R0]
-foreach {x orientation} $columns bank {0 1 2 3} {
+# Columns 0 and 2 have their pins on the east edge, 1 and 3 on the west edge,
+# and every pin edge must lie clear of the M9 straps. Of the places that allow
+# it, column 3 takes the one nearest the east edge, and the others those that
+# leave the widest narrower pair gap. Every strip keeps at least a halo.
+proc clear_places {low high pin_offset} {
+    set places {}
+    for {set x [plan::snap_up $low $plan::site]} {$x <= $high + 1e-6} {set x [expr {$x + $plan::site}]} {
+        if {[plan::pin_edge_clear [expr {$x + $pin_offset}]]} {
+            lappend places $x
+        }
+    }
+    return $places
+}
+
+set halo $plan::sram_halo
+set column_3 [lindex [clear_places [expr {$east - $map_width - 2 * $plan::strap_pitch}] [expr {$east - $map_width}] 0] end]
+set best {}
+foreach x0 [clear_places [expr {$channel_east + $halo}] [expr {$channel_east + $plan::strap_pitch}] $map_width] {
+    foreach x1 [clear_places [expr {$x0 + $map_width + 24}] [expr {$x0 + $map_width + 36}] 0] {
+        set x2 [lindex [clear_places [expr {$x1 + $map_width + 2 * $halo}] \
+            [expr {$x1 + $map_width + 2 * $halo + $plan::strap_pitch}] $map_width] 0]
+        set narrower [expr {min($x1 - $x0 - $map_width, $column_3 - $x2 - $map_width)}]
+        if {![llength $best] || $narrower > [lindex $best 0] + 1e-6} {
+            set best [list $narrower $x0 $x1 $x2]
+        }
+    }
+}
+if {![llength $best]} {
+    utl::error FLW 945 "no map columns with pin edges clear of the straps"
+}
+lassign $best pair_gap column_0 column_1 column_2
+
+# The macro's clock pin is the top one of its pin edge, so the upper half
+# is flipped upside down: both halves' clock pins then meet at the middle of
+# the column, beside the bank logic, and the clock reaches them from there.
+set columns [list $column_0 MY R180 $column_1 R0 MX $column_2 MY R180 $column_3 R0 MX]
+foreach {x lower upper} $columns bank {0 1 2 3} {
     set upper_half [lindex $map_srams [expr {2 * $bank}]]
     set lower_half [lindex $map_srams [expr {2 * $bank + 1}]]
-    place_fixed $lower_half $x $sram_south $orientation
-    place_fixed $upper_half $x [expr {$sram_south + $map_height}] $orientation
+    place_fixed $lower_half $x $sram_south $lower
+    place_fixed $upper_half $x [expr {$sram_south + $map_height + $plan::map_stack_gap}] $upper
 }
 
 # Keep-outs
@@ -92,8 +126,85 @@ foreach inst [concat $line_srams $map_srams] {
     halo_blockage $inst $plan::sram_halo
 }
 
+# The square where the central channel crosses the spine carries every
+# column, candidate, configuration and scan wire between the band and the
+# engines. Global placement keeps its cells out of it, so that its tracks are
+# left to those wires. The blockage is soft, because the rows' end cells
+# stand in it.
+set crossing [odb::dbBlockage_create $block [ord::microns_to_dbu $channel_west] \
+    [ord::microns_to_dbu $spine_south] [ord::microns_to_dbu $channel_east] \
+    [ord::microns_to_dbu [expr {$spine_south + $plan::spine}]]]
+$crossing setSoft
+
+# Register file
+# The hclk registers keep to the strip between the west edge and the line
+# store, so that the mouth of the central channel stays free for the column,
+# the merge and the candidates on their way to the map. The configuration
+# load mux and the AHB read mux go with them: the strip's only ways out lie
+# over the line store and the engines, and a mux left outside would draw all
+# of the window's 2,184 bits across them.
+proc is_logic {inst} {
+    set master [$inst getMaster]
+    return [expr {![$master isBlock] && ![regexp {^(SDF|DFF|ICG|TAP|TIE)} [$master getName]]}]
+}
+
+# Logic in the fanin of the given pins, up to registers and ports
+proc fanin_logic {iterms} {
+    set found [dict create]
+    set pending $iterms
+    while {[llength $pending]} {
+        set pending [lassign $pending iterm]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set inst [$driver getInst]
+            if {![is_logic $inst] || [dict exists $found [$inst getName]]} continue
+            dict set found [$inst getName] $inst
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal]} {
+                    lappend pending $input
+                }
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+set register_file {}
+set mux_ends {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match u_registers.* $name]} {
+        lappend register_file $inst
+    } elseif {[string match u_commit.cfg_data* $name]} {
+        lappend mux_ends [$inst findITerm D]
+    }
+}
+foreach bterm [$block getBTerms] {
+    if {[string match ahb_hrdata* [$bterm getName]]} {
+        foreach iterm [[$bterm getNet] getITerms] {
+            lappend mux_ends $iterm
+        }
+    }
+}
+lappend register_file {*}[fanin_logic $mux_ends]
+
+set strip_east [tcl::mathfunc::min {*}[lmap inst $line_srams {[$inst getBBox] xMin}]]
+set strip_east [expr {$strip_east - [ord::microns_to_dbu $plan::sram_halo]}]
+set core [$block getCoreArea]
+set register_region [odb::dbRegion_create $block register_file]
+$register_region setRegionType INCLUSIVE
+odb::dbBox_create $register_region [$core xMin] [ord::microns_to_dbu $band_south] $strip_east [$core yMax]
+set register_group [odb::dbGroup_create $register_region register_file]
+foreach inst $register_file {
+    $register_group addInst $inst
+}
+utl::info FLW 944 [format "%d register file and mux cells held west of %.3f um" \
+    [llength [$register_group getInsts]] [plan::microns $strip_east]]
+
 foreach inst [concat [list $engine0 $engine1 $engine2 $engine3] $line_srams $map_srams] {
     set box [$inst getBBox]
-    utl::info FLW 952 [format "%s %s at %.3f %.3f" [$inst getName] [$inst getOrient] \
+    utl::info FLW 946 [format "%s %s at %.3f %.3f" [$inst getName] [$inst getOrient] \
         [plan::microns [$box xMin]] [plan::microns [$box yMin]]]
 }

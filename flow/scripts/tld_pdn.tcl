@@ -19,23 +19,26 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+source [file join [file dirname [info script]] tld_plan.tcl]
+
 set cut_pitch {0.114 0.114}
-set strap_width 1.6
-set strap_pitch 10.8
+set strap_width $plan::strap_width
+set strap_pitch $plan::strap_pitch
+set strap_offset $plan::strap_offset
 
 # Core grid
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $strap_width \
-    -pitch $strap_pitch -offset 2.0
+    -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M9} -cut_pitch $cut_pitch
 
 # Engines: M9 down to their M6 supply pins
 define_pdn_grid -name engines -voltage_domains CORE -macro -cells scale_engine
 add_pdn_stripe -grid engines -layer M8 -width $strap_width -spacing $strap_width \
-    -pitch $strap_pitch -offset 2.0
+    -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid engines -layers {M6 M9} -cut_pitch $cut_pitch
 add_pdn_connect -grid engines -layers {M8 M9} -cut_pitch $cut_pitch
 
@@ -43,6 +46,6 @@ add_pdn_connect -grid engines -layers {M8 M9} -cut_pitch $cut_pitch
 define_pdn_grid -name srams -voltage_domains CORE -macro \
     -cells {fakeram7_2048x39 fakeram7_256x256}
 add_pdn_stripe -grid srams -layer M8 -width $strap_width -spacing $strap_width \
-    -pitch $strap_pitch -offset 2.0
+    -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid srams -layers {M4 M9} -cut_pitch $cut_pitch
 add_pdn_connect -grid srams -layers {M8 M9} -cut_pitch $cut_pitch

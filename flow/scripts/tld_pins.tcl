@@ -1,8 +1,7 @@
 # Top pins on the north edge, west to east in the stream switch's order
 #
-# Each interface sits over the logic behind it: scan and AHB-Lite over the
-# register file, the raw tap with the clocks and resets over the line store, and
-# the lamp stream over the map.
+# The lamp stream sits over the map, and the raw tap with the clocks and resets
+# over the line store, next to the central channel.
 
 source [file join [file dirname [info script]] pin_rows.tcl]
 source [file join [file dirname [info script]] tld_plan.tcl]
@@ -23,17 +22,21 @@ set lamp_stream [lrange $ordered $lamp_first end]
 # Five M5 tracks a pin
 set pitch 0.24
 set regions [plan::regions]
-set line_west [plan::line_store_west]
 
-# Registers from the west edge, the other two centred over their logic
-set first [dict get $regions west]
-set last [place_north_row $registers M5 $first $pitch]
-if {$last > $line_west} {
-    utl::warn FLW 941 "register pins reach over the line store to [format %.2f $last] um"
+# The raw tap ends at the central channel, where the column leaves the band,
+# and the register group ends just west of it. The scan ports, first in the
+# order, then lie as near the channel as the order allows, because their
+# at-speed paths to the engines' chains run down it. The register file stays
+# in the west strip, and AHB-Lite has 1.4 ns for the way there.
+set raw_west [expr {[dict get $regions channel_west] - [llength $raw_tap] * $pitch}]
+place_north_row $raw_tap M5 $raw_west $pitch
+set first [expr {$raw_west - [llength $registers] * $pitch - 1.0}]
+if {$first < [dict get $regions west]} {
+    utl::error FLW 941 "register pins reach past the west edge to [format %.2f $first] um"
 }
-set middle [expr {($line_west + [dict get $regions channel_west]) / 2}]
-set first [expr {$middle - [llength $raw_tap] * $pitch / 2}]
-place_north_row $raw_tap M5 $first $pitch
+place_north_row $registers M5 $first $pitch
+
+# Lamp stream centred over the map
 set middle [expr {([dict get $regions channel_east] + [dict get $regions east]) / 2}]
 set first [expr {$middle - [llength $lamp_stream] * $pitch / 2}]
 place_north_row $lamp_stream M5 $first $pitch

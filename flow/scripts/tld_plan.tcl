@@ -23,9 +23,22 @@ namespace eval plan {
     variable line_pair_spacing 6.48
     variable line_channel_strip 5.4
 
-    # Map: four bank columns of two 256x256 each, as two facing pairs
-    variable map_channel_strip 10.8
-    variable map_pair_gap 25.0
+    # Map: four bank columns of two 256x256 each, as two facing pairs. The
+    # columns turn their backs to the channel and to each other, so those
+    # strips need little more than the halos, and the rest goes to the two
+    # gaps where each pair's pins and bank logic meet.
+    variable map_channel_strip 4.32
+    variable map_back_strip 4.32
+
+    # Between the two halves of a column: abutted, their M4 edges broke the
+    # spacing rule
+    variable map_stack_gap 0.48
+
+    # M9 and M8 straps of the grid: a VSS and a VDD strap, each of this width
+    # and one width apart, repeated at the pitch from the offset
+    variable strap_width 1.6
+    variable strap_pitch 10.8
+    variable strap_offset 2.0
 }
 
 proc plan::snap_up {value grid} {
@@ -69,14 +82,21 @@ proc plan::regions {} {
         spine_south $spine_south band_south $band_south sram_south $sram_south]]
 }
 
-# West edge of the line store, from the channel westward
-proc plan::line_store_west {} {
-    variable line_channel_strip
-    variable line_pair_gap
-    variable line_pair_spacing
-    variable site
-    set width [microns [[[ord::get_db] findMaster fakeram7_2048x39] getWidth]]
-    set pair_width [expr {2 * $width + $line_pair_gap}]
-    set east [snap_down [expr {[dict get [regions] channel_west] - $line_channel_strip}] $site]
-    return [expr {$east - 3 * $pair_width - 2 * $line_pair_spacing}]
+# Whether an SRAM's pin edge at x lies clear of the M9 straps
+# An M9 strap across a pin edge drew the SRAM grid's M8-M9 vias out over the
+# rows beside the macro, onto the core grid's stacked rail vias (V8 cut
+# shorts). A clear edge keeps 0.2 um from both straps of a pair.
+proc plan::pin_edge_clear {x} {
+    variable strap_width
+    variable strap_pitch
+    variable strap_offset
+    variable strap_first
+    if {![info exists strap_first]} {
+        set strap_first [expr {[dict get [outline] west] + $strap_offset - $strap_width / 2}]
+    }
+    set phase [expr {fmod($x - $strap_first, $strap_pitch)}]
+    if {$phase < 0} {
+        set phase [expr {$phase + $strap_pitch}]
+    }
+    return [expr {$phase >= 3 * $strap_width + 0.2 && $phase <= $strap_pitch - 0.2}]
 }

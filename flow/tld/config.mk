@@ -71,8 +71,28 @@ export SCAN_EXCLUDE = *reset_stage*
 export SCAN_NO_END = *sync_stage1*
 
 # Clock tree
+# The SRAM clock pins are sinks of the register tree like the registers, and
+# each macro's leaf is then lifted up the tree, as far as a tree net passes
+# within 60 um, until it leads the registers that feed the macro by 50 ps,
+# which covers the macros' 50 ps input hold. The
+# engines' clock pins are sinks whose models carry their own insertion delay,
+# so the tree reaches them early by it. Repair runs after the lift, on the
+# constraints reloaded with the tree built.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/tld_pre_cts.tcl
+export SRAM_CLOCK_MASTERS = fakeram7_*
+export SRAM_CLOCK_LEAD = 50
+export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_R
+# The tree builder would spend skew on the SRAM read paths and delay their
+# capture registers by up to 150 ps, at the cost of every path out of them, so
+# its skew is bounded (ps).
+export CTS_ARGS = -max_skew 40
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/tld_post_cts.tcl
 
 # Hold
 export HOLD_SLACK_MARGIN = 10
+
+# Final views
+# The routed engine's layout goes into the top's GDS. The SRAMs have none.
+export ADDITIONAL_GDS = $(FLOW_ROOT)/build/scale_engine/flow/results/6_final.gds
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/tld_final_rc.tcl
