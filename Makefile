@@ -135,3 +135,11 @@ FORCE:
 include tools/equiv.mk
 include checks/checks.mk
 include tools/xcheck.mk
+
+# The layout reads the synthesized netlists under their absolute names, so
+# those names follow the synthesis targets above.
+$(ENGINE_NETLIST): $(ENGINE_SYNTH)/scale_engine.v
+	@true
+
+$(TOP_NETLIST): $(TOP_SYNTH)/tld.v
+	@true
