@@ -192,3 +192,24 @@ floorplan-measure:
 	    --cell-lef $(filter-out %tech_1x_201209.lef,$(CELL_LEFS)) \
 	    --macro-lef $(SRAM_LIBS:$(ASAP7_LIB)/%.lib=$(ASAP7_LEF)/%.lef) $(ENGINE_VIEWS)/scale_engine.lef \
 	    --interface $(FLOW_ROOT)/doc/interface.rst --summary $(FLOORPLAN_MEASURE)/summary.txt
+
+# Map bank SRAM slots, proved on the bank's own RTL
+# The proof and its cover task must both end in PASS. A task that times out,
+# fails or does not run fails the target.
+FORMAL_BUILD = $(CHECKS_BUILD)/formal
+
+.PHONY: formal
+formal:
+	@rm -rf $(FORMAL_BUILD)
+	@mkdir -p $(FORMAL_BUILD)
+	@cd $(FLOW_ROOT)/checks/formal && sby -f -j 4 --prefix $(FORMAL_BUILD)/map_bank map_bank.sby \
+	    > $(FORMAL_BUILD)/map_bank.log 2>&1; \
+	status=$$?; \
+	grep -h "summary: *failed\|summary: successful\|DONE" $(FORMAL_BUILD)/map_bank.log; \
+	for task in prove cover; do \
+	    result=$$(cut -d ' ' -f 1 $(FORMAL_BUILD)/map_bank_$$task/status 2>/dev/null); \
+	    echo "map bank $$task: $${result:-did not run}"; \
+	    test "$$result" = PASS || status=1; \
+	done; \
+	test $$status -eq 0 || echo "see $(FORMAL_BUILD)/map_bank.log"; \
+	exit $$status
