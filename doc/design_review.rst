@@ -11,9 +11,11 @@ testbench; model tests are in ``tests/model``.
 =====  ========  ====================================================  ====================================================  =====================================
 id     severity  failing case                                          fix, or reason for none                               covered by
 =====  ========  ====================================================  ====================================================  =====================================
-R1     high      A map update read in cycle 1 and wrote in cycle 5,    Write in cycle 4. Reads fall on odd cycles and        bench ``map_rate``; SRAM wrapper
-                 so updates two cycles apart read and wrote one        writes on even ones, three cycles apart.              assertion
-                 single-port macro in the same cycle.
+R1     high      A map update read in cycle 1 and wrote in cycle 5,    Write in cycle 4. Reads fall on odd cycles and        bench ``map_rate``; ``make formal``,
+                 so updates two cycles apart read and wrote one        writes on even ones, three cycles apart.              a proof by induction that neither
+                 single-port macro in the same cycle.                                                                        macro of a bank is read and written
+                                                                                                                             in one cycle, reads fall on odd and
+                                                                                                                             writes on even cycles
 R2     high      Forwarding compared records, but a write rewrites     Forwarding compares word addresses and takes the      bench ``map_rate``
                  the whole 256-bit word. An update to another lane     whole word from the write register.
                  of the same word two cycles later restored the
