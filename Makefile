@@ -20,7 +20,7 @@ TAPS_SYNTH := $(BUILD)/scale_engine/taps
 # Kernel lengths tried before the engine outline is fixed
 TRIAL_TAPS ?= 5 7
 
-.PHONY: all synth-engine synth-top size-taps versions tools-check ci clean FORCE
+.PHONY: all synth-engine synth-top size-taps versions tools-check ci signoff clean FORCE
 
 all: synth-engine synth-top
 
@@ -123,7 +123,42 @@ ci:
 	step tld-early "tld-synth" $(CI_SIGNOFF) signoff/tld.toml --early $(TOP_SYNTH)/tld.v --out $(BUILD)/signoff/ci_tld_early; \
 	step engine-floorplan "engine-place" $(PYTHON) checks/floorplan_check.py --def $(ENGINE_PLACED) \
 	    --config $(ENGINE_CONFIG) --netlist $(ENGINE_NETLIST) --lef $(ENGINE_LEFS); \
+	step formal "" $(MAKE) --no-print-directory formal; \
 	step slvt "engine-place tld-synth" $(PYTHON) checks/slvt_share.py --engine $(ENGINE_PLACED) --top $(TOP_SYNTH)/tld.v; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Whole sign-off
+# Both levels are rebuilt to GDS from the sources, the engine first because the
+# top reads its views, then the command judges each level and the project's own
+# scripts run on the final databases. Every step runs, as in ci.
+FINAL_CHECKS = ENGINE_CHECK_DB=$(ENGINE_RESULTS)/6_final.odb TOP_CHECK_DB=$(TOP_RESULTS)/6_final.odb
+
+signoff:
+	@mkdir -p $(BUILD)/signoff_logs
+	@passed=0; failed=0; \
+	run() { \
+	    name=$$1; shift; \
+	    start=$$(date +%s); \
+	    if "$$@" > $(BUILD)/signoff_logs/$$name.log 2>&1; then \
+	        echo "PASS $$name ($$(($$(date +%s) - start)) s)"; passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL $$name ($$(($$(date +%s) - start)) s, $(BUILD)/signoff_logs/$$name.log)"; \
+	        tail -n 4 $(BUILD)/signoff_logs/$$name.log | sed -e 's/^/    /'; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	}; \
+	run engine-build $(MAKE) --no-print-directory final-engine engine-final-views; \
+	run top-build $(MAKE) --no-print-directory final-top; \
+	run engine-signoff signoff run signoff/scale_engine.toml; \
+	run top-signoff signoff run signoff/tld.toml; \
+	run flat-timing $(MAKE) --no-print-directory flat-timing; \
+	run clock-report $(MAKE) --no-print-directory clock-report; \
+	run floorplan-measure $(MAKE) --no-print-directory floorplan-measure; \
+	run scan-shift $(MAKE) --no-print-directory $(FINAL_CHECKS) scan-shift; \
+	run xcheck $(MAKE) --no-print-directory xcheck; \
+	run formal $(MAKE) --no-print-directory formal; \
+	run slvt $(PYTHON) checks/slvt_share.py --engine $(ENGINE_RESULTS)/6_final.def --top $(TOP_RESULTS)/6_final.def; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
