@@ -135,11 +135,13 @@ foreach {check side} {setup max hold min} {
         > [file join $report_dir boundary_$check.txt]
 }
 
-# Worst paths of the whole design
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
-    -fields {slew capacitance net} -digits 2 > [file join $report_dir setup.txt]
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
-    -fields {slew capacitance net} -digits 2 > [file join $report_dir hold.txt]
+# Worst paths of the whole design, and every failing endpoint
+foreach {check side} {setup max hold min} {
+    report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+        -fields {slew capacitance net} -digits 2 > [file join $report_dir $check.txt]
+    report_checks -path_delay $side -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 \
+        -sort_by_slack -format end -digits 2 > [file join $report_dir failing_$check.txt]
+}
 
 lappend lines "  [expr {$failed ? {FAIL negative slack} : {pass}}]"
 set channel [open $summary_file w]
