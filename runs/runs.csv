@@ -9,3 +9,18 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,note
 003,scale_engine,global route,11.2,0,10.0,0,,24450,4181.3,"first routes 811 tracks over, cleared; +495 hold buffers"
 003,scale_engine,detailed route and final (extracted),14.1,0,8.7,0,0,24450,4181.3,"2,357 hold buffers, 25 at the DoG buffer inputs; SLVT 8.4%; 143,400 um of wire on M2 to M6"
 003,scale_engine,sign-off layout and decks,19.8,0,8.6,,0,24450,4181.3,"12 layout groups, drc and lvs pass; skew 34.6 ps, port skew 7.1 ps"
+100,tld,placement,-371.8,-9529.3,,,,,,slow corner with ideal clocks before repair; scan_en setup left to the shift mode
+100,tld,clock tree,-50.3,-760.6,-6.3,,,,,SRAM clock pins tapped from the root net; 14555 hold buffers
+101,tld,clock tree,-101.3,,-187.1,,,,,pins moved toward the channel; register file region; taps on the root again; 16296 hold buffers
+102,tld,clock tree,-84.7,-2426.6,8.5,,,,,SRAM pins as tree sinks and their leaves lifted; 3185 hold buffers
+103,tld,clock tree,-107.7,-2356.4,10.0,,,,,tree skew bounded at 40 ps; lifted leaves spread the registers by 128 ps; 2868 hold buffers
+104,tld,clock tree,-101.3,-830.8,10.0,,,,,lifted leaf moved beside its new net within 60 um; 1949 hold buffers; 12 failing ends all scan_in to engines
+104,tld,global route,,,,failed,,,,3226 nets across the register strip's edge
+105,tld,global route,,,,failed,,,,load and read muxes joined the region; gap between map columns 0 and 1 short of tracks
+106,tld,global route,-103.3,-184.7,,0,,,,map pair gaps widened to 32.4 um
+107,tld,detailed route,,,,0,163,,,channel-spine crossing short of tracks; V8 cut shorts at column 3; extraction refused
+108,tld,detailed route,,,,11,3064,,,crossing blockage; SRAMs turned upside down; M9 straps across two pin edges
+109,tld,final,41.1,0,7.8,0,4,,,pin edges clear of the straps; M4 spacing where column halves abut
+110,tld,global route,6.1,0,,0,,,,0.48 um between column halves
+110,tld,final,35.0,0,8.6,0,0,72801,10233.4,routed with GDS; flow report on extracted parasitics; 5676 hold buffers; SLVT 9.8%
+110,tld,sign-off layout (engine views in a scratch configuration),45.5,0,7.8,0,0,72801,10233.4,ten layout groups pass; hold FF +7.8 ps; skew 45 ps; port skew 27 ps
