@@ -65,6 +65,11 @@ driver = "BUFx2_ASAP7_75t_R"
 name = "hresetn"
 driver = "BUFx2_ASAP7_75t_R"
 
+[files]
+synth = "build/tld/synth/tld.v"
+def = "build/tld/flow/results/6_final.def"
+gds = "build/tld/flow/results/6_final.gds"
+
 [[macro]]
 name = "fakeram7_2048x39"
 
