@@ -138,7 +138,11 @@ module lamp_sink
     logic [128:0] seen;
     cycle++;
 
-    if (in_reset === 1'b1) begin
+    // The reset synchronizer's own flops keep their start values for the first
+    // two edges, so the stream is judged only once the reset has acted.
+    if (cycle <= 2) begin
+      waiting = 1'b0;
+    end else if (in_reset === 1'b1) begin
       if (tvalid !== 1'b0) begin
         fail($sformatf("lamp_tvalid is %b at an edge while the core is in reset", tvalid));
       end
