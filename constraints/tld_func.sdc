@@ -54,7 +54,7 @@ set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 # Chains 0 to 15 enter the engines straight from their pins. With scan_en low the
 # engines' scan inputs select nothing, which the equivalence check of the engine
 # with scan_en held at 0 proves, so their setup is judged in the shift mode only.
-set_false_path -setup -from [get_ports {scan_in[15:0]}] -to [get_pins {u_engine*/scan_in[*]}]
+set_false_path -setup -from [get_ports {scan_in[15:0]}] -through [get_pins {u_engine*/scan_in[*]}]
 
 # hclk: AHB-Lite and irq
 set bus_outside [at_mean_arrival hclk]

@@ -81,3 +81,7 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "scale_engine"
+lef = "build/scale_engine/flow/results/views/scale_engine.lef"
+gds = "build/scale_engine/flow/results/6_final.gds"
+lib = { slow = "build/scale_engine/flow/results/views/scale_engine_slow.lib", typical = "build/scale_engine/flow/results/views/scale_engine_typical.lib", fast = "build/scale_engine/flow/results/views/scale_engine_fast.lib" }
+report = "build/signoff/scale_engine/report.json"
