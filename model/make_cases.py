@@ -18,6 +18,7 @@ CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 RED_LAMP = (1.0, 0.07, 0.04)
 AMBER_LAMP = (1.0, 0.55, 0.05)
 WHITE_LAMP = (1.0, 0.92, 0.85)
+CYAN_LAMP = (1.0, 1.9, 1.85)
 
 SENSOR_GAINS = [410, 256, 256, 330]
 DARK_LEVEL = 48
@@ -73,9 +74,15 @@ class EngineSetting:
     t_wlo: int = 8
     t_whi: int = 28
     t_bmax: int = 8
+    kernel_a: tuple = None
+    kernel_b: tuple = None
+    bias: list = None
 
     def words(self, taps=7):
-        if self.sigma:
+        if self.kernel_a:
+            kernel_a = list(self.kernel_a)
+            kernel_b = list(self.kernel_b)
+        elif self.sigma:
             kernel_a = gaussian_kernel(self.sigma, taps)
             kernel_b = gaussian_kernel(self.sigma * self.ratio, taps)
         else:
@@ -88,7 +95,7 @@ class EngineSetting:
         words[8] = self.threshold
         words[9] = self.t_red | (self.t_amber << 8) | (self.t_wlo << 16) | (self.t_whi << 24)
         words[10] = self.t_bmax
-        for entry, (gain_r, gain_g, gain_b) in enumerate(bias_table()):
+        for entry, (gain_r, gain_g, gain_b) in enumerate(self.bias or bias_table()):
             words[16 + entry] = gain_r | (gain_g << 8) | (gain_b << 16)
         return words
 
@@ -105,12 +112,12 @@ class MapSetting:
     decay: int = 1
 
 
-def register_writes(width, height, engines, map_setting, band_top=0, taps=7):
+def register_writes(width, height, engines, map_setting, band_top=0, taps=7, gains=SENSOR_GAINS):
     writes = [
         (tld.REG_FRAME_SIZE, width | (height << 16)),
         (tld.REG_BAND_TOP, band_top),
-        (tld.REG_WB_GAIN_A, SENSOR_GAINS[0] | (SENSOR_GAINS[1] << 16)),
-        (tld.REG_WB_GAIN_B, SENSOR_GAINS[2] | (SENSOR_GAINS[3] << 16)),
+        (tld.REG_WB_GAIN_A, gains[0] | (gains[1] << 16)),
+        (tld.REG_WB_GAIN_B, gains[2] | (gains[3] << 16)),
         (tld.REG_MAP_CONFIRM, map_setting.confirm_score | (map_setting.confirm_frames << 16)),
         (tld.REG_MAP_PRUNE, map_setting.prune_score | (map_setting.max_age << 16)
          | (map_setting.decay << 24)),
@@ -134,9 +141,15 @@ class Lamp:
     sigma: float = 0.6
 
 
-def render(width, height, lamps, rng, noise=NOISE):
+def render(width, height, lamps, rng, noise=NOISE, gains=SENSOR_GAINS):
     """Raw 12-bit Bayer frame of lamps on a noisy dark background."""
     image = DARK_LEVEL + rng.normal(0.0, noise, (height, width))
+    add_lamps(image, lamps, gains)
+    return quantize(image)
+
+
+def add_lamps(image, lamps, gains=SENSOR_GAINS):
+    height, width = image.shape
     for lamp in lamps:
         reach = int(math.ceil(4 * lamp.sigma)) + 1
         for py in range(int(lamp.y) - reach, int(lamp.y) + reach + 1):
@@ -149,8 +162,60 @@ def render(width, height, lamps, rng, noise=NOISE):
                 phase = tld.bayer_phase(px, py)
                 channel = 0 if phase == 0 else 2 if phase == 3 else 1
                 balanced = lamp.flux * weight_y * pixel_weight(lamp.x, px, lamp.sigma) * lamp.color[channel]
-                image[py, px] += balanced * 256.0 / SENSOR_GAINS[phase]
+                image[py, px] += balanced * 256.0 / gains[phase]
+
+
+def quantize(image):
     return np.clip(np.rint(image), 0, 4095).astype(np.int64)
+
+
+def horizontal_sum(balanced, kernel, radius=3):
+    """Hsum of one filter before its shift, offset by radius in both axes like tld.gaussian."""
+    height, width = balanced.shape
+    taps = [int(k) for k in kernel]
+    vertical = taps[0] * balanced[radius:height - radius, :]
+    for j in range(1, radius + 1):
+        vertical = vertical + taps[j] * (balanced[radius - j:height - radius - j, :]
+                                         + balanced[radius + j:height - radius + j, :])
+    vertical = vertical >> 8
+    horizontal = taps[0] * vertical[:, radius:width - radius]
+    for i in range(1, radius + 1):
+        horizontal = horizontal + taps[i] * (vertical[:, radius - i:width - radius - i]
+                                             + vertical[:, radius + i:width - radius + i])
+    return horizontal
+
+
+def carry_lamp(image, x, y, color, config, engine, second):
+    """Lamp at (x, y) whose peak in the engine has the horizontal sum of filter A (or B with
+    second) on one of the last two codes before a carry into the 12-bit shift, so that an error
+    of +1 or +2 in any product of that pass changes D at the peak."""
+    settings = config.engines[engine]
+    x0 = (int(x) - 10) & ~1
+    y0 = (int(y) - 10) & ~1
+    draw = np.random.default_rng(int(16 * x + y))
+    for trial in range(40000):
+        x_trial = x + draw.uniform(-0.4, 0.4)
+        lamp = Lamp(x_trial - x0, y - y0, draw.uniform(5000, 9000), color, 0.65)
+        patch = image[y0:y0 + 22, x0:x0 + 22].copy()
+        add_lamps(patch, [lamp], config.gains)
+        balanced = tld.white_balance(quantize(patch), config.gains)
+        sum_a = horizontal_sum(balanced, settings.kernel_a)
+        sum_b = horizontal_sum(balanced, settings.kernel_b)
+        dog = np.clip((sum_a >> 12) - (sum_b >> 12), -32768, 32767)
+        py, px = np.unravel_index(np.argmax(dog[5:12, 5:12]), (7, 7))
+        py += 5
+        px += 5
+        window = dog[py - 1:py + 2, px - 1:px + 2]
+        strict = dog[py, px] > settings.threshold and (window < dog[py, px]).sum() == 8
+        low = int((sum_b if second else sum_a)[py, px]) & 4095
+        if not strict or low < 4094:
+            continue
+        center = int(dog[py, px])
+        off_x = tld.refine(int(dog[py, px - 1]), center, int(dog[py, px + 1]))
+        off_y = tld.refine(int(dog[py - 1, px]), center, int(dog[py + 1, px]))
+        if tld.classify(balanced, px + 3, py + 3, off_x, off_y, settings):
+            return Lamp(x_trial, y, lamp.flux, color, 0.65), (x0 + px + 3, y0 + py + 3)
+    raise AssertionError(f"no lamp at ({x}, {y}) puts its sum before a carry")
 
 
 def pack_beat(pixels, high_bits=None):
@@ -492,7 +557,10 @@ def errors():
 def overflow():
     rng = np.random.default_rng(808)
     width, height, frames = 128, 64, 4
-    engines = [EngineSetting(sigma=0.6, threshold=80), OFF, OFF, OFF]
+    # engine 0 keeps red and amber peaks, engine 1 white ones, so they never meet
+    engines = [EngineSetting(sigma=0.6, threshold=80, t_wlo=255, t_whi=0),
+               EngineSetting(sigma=0.6, threshold=80, t_red=0, t_amber=0),
+               OFF, EngineSetting(sigma=0.6, threshold=80, t_red=0, t_amber=0, t_wlo=26, t_whi=36)]
     writes = register_writes(width, height, engines,
                              MapSetting(confirm_score=200, confirm_frames=1, decay=2))
 
@@ -500,22 +568,222 @@ def overflow():
     for ty in range(4):
         for tx in range(8):
             if (tx + ty) % 4 != 3:
-                lamps.append(Lamp(16 * tx + 6.3 + (ty % 3), 16 * ty + 7.6 + (tx % 2), 6000,
-                                  (RED_LAMP, AMBER_LAMP, WHITE_LAMP)[(tx + ty) % 3], 0.7))
+                lamps.append(Lamp(16 * tx + 4.3 + (ty % 3), 16 * ty + 5.6 + (tx % 2), 6000,
+                                  (RED_LAMP, AMBER_LAMP)[(tx + ty) % 2], 0.7))
+                if ty < 2:
+                    lamps.append(Lamp(16 * tx + 12.4, 16 * ty + 4.2, 6000, WHITE_LAMP, 0.7))
+                    lamps.append(Lamp(16 * tx + 11.6, 16 * ty + 12.2 - (tx % 2), 6000, WHITE_LAMP, 0.7))
+    # Engine 3's candidates end the frame, so the round robin takes its marker last, and the
+    # other engines' drop counts are taken from the merge's registers, not from that marker.
+    for column in range(15):
+        lamps.append(Lamp(11.0 + 8 * column, height - 5.0, 6000, CYAN_LAMP, 0.7))
     beats = []
     for frame in range(frames):
         beats += frame_beats(render(width, height, lamps, rng))
-    return Case("overflow", "FIFO overflow: about 24 lamps, each confirming in its first frame. Every "
+    return Case("overflow", "FIFO overflow: about 70 lamps, each confirming in its first frame. Every "
                 "frame's sweep then fills the lamp FIFO, and the next frame's early candidates wait at "
-                "the map and overflow engine 0's FIFO, most of all with the lamp stream held off "
-                "(review row R8). Which candidates are dropped depends on timing. Exact: the number of "
-                "frames and summary beats, frame numbers and flags, duplicates and out-of-band zero, "
-                "and per frame SNAP_CANDIDATES + SNAP_DROPS0 equal to engine 0's candidates of that "
-                "frame in engines.hex, SNAP_LAMPS equal to the lamp beats of that frame. Frame 0 is "
-                "exact in full.", width, height, writes, beats, exact=False)
+                "the map and overflow the FIFOs of engines 0 (red and amber peaks) and 1 (white peaks, "
+                "upper half only), most of all with the lamp stream held off (review row R8). Engine 3 "
+                "keeps only the cyan lamps of the last candidate row, so its marker completes each "
+                "frame. Which candidates are dropped depends on timing. Exact: the number of frames and "
+                "summary beats, frame numbers and flags, duplicates and out-of-band zero, and per frame "
+                "SNAP_CANDIDATES plus the four SNAP_DROPS equal to the engines' candidates of that frame "
+                "in engines.hex, SNAP_LAMPS equal to the lamp beats of that frame. Frame 0 is exact in "
+                "full.", width, height, writes, beats, exact=False)
 
 
-CASE_BUILDERS = [workload, map_rate, lamps_burst, halving, duplicates, glints, errors, overflow]
+def wide():
+    rng = np.random.default_rng(909)
+    width, height, frames = 3840, 16, 2
+    # Filter B takes only taps 2 and 3, so a compact lamp gives a strong positive peak, past
+    # +32,767 when bright, and a large bright lamp a centre below -32,768.
+    engines = [EngineSetting(kernel_a=(1023, 1023, 0, 0), kernel_b=(0, 0, 1023, 1023), threshold=300),
+               EngineSetting(kernel_a=(1023, 700, 0, 0), kernel_b=(0, 200, 1023, 1023), threshold=300),
+               EngineSetting(kernel_a=(800, 800, 100, 0), kernel_b=(0, 0, 900, 1023), threshold=300),
+               EngineSetting(kernel_a=(1023, 900, 0, 0), kernel_b=(0, 100, 1023, 900), threshold=300)]
+    gains = [1000, 600, 600, 900]
+    writes = register_writes(width, height, engines,
+                             MapSetting(confirm_score=100, confirm_frames=1, prune_score=20, max_age=1, decay=3),
+                             gains=gains)
+
+    # lamps every 100 pixels across the whole width, from dim to far past the sensor's range
+    colors = [RED_LAMP, AMBER_LAMP, WHITE_LAMP]
+    sizes = [(3000, 0.6), (8000, 0.6), (30000, 0.7), (200000, 0.7), (300000, 1.5), (1000000, 2.0), (120000, 0.65),
+             (500000, 0.8)]
+    lamps = []
+    for k in range(38):
+        flux, sigma = sizes[k % 8]
+        lamps.append(Lamp(40 + 100 * k + 0.37 * (k % 5), 7.4 + 0.3 * (k % 4), flux, colors[k % 3], sigma))
+    lamps.append(Lamp(3829.6, 8.2, 9000, WHITE_LAMP, 0.7))
+    beats = []
+    for frame in range(frames):
+        moved = [Lamp(l.x + 0.6 * frame, l.y + 0.2 * frame, l.flux, l.color, l.sigma) for l in lamps]
+        beats += frame_beats(render(width, height, moved, rng, gains=gains))
+    return Case("wide", "Widest frame and saturation: lamps every 100 pixels up to x = 3,829, so the row "
+                "store, the DoG buffers' second macros and the map's tile columns are used to their ends. "
+                "Gains of up to four times unity clamp bright pixels at 8,191. Filter B of every engine "
+                "takes only taps 2 and 3, so bright compact lamps drive D past its positive limit and "
+                "large ones past its negative limit. Every hit tile is reported in its frame.",
+                width, height, writes, beats)
+
+
+def tall():
+    rng = np.random.default_rng(1010)
+    width, height, frames = 64, 528, 3
+    band_top = 8
+    engines = [EngineSetting(sigma=0.6, threshold=80)] * 4
+    # prune_score 400 at decay 3 stands for a score of 458 before the decay
+    writes = register_writes(width, height, engines,
+                             MapSetting(confirm_score=300, confirm_frames=2, prune_score=400, max_age=2, decay=3),
+                             band_top=band_top)
+
+    lamps = []
+    # one lamp per bank in tile rows 0, 16, 17 (word 255), 18 (word 270), 24 and 31 (word 465)
+    for ty in (0, 16, 17, 18, 24, 31):
+        for bank in range(4):
+            lamps.append(Lamp(16 * bank + 7.3 + 0.2 * bank, band_top + 16 * ty + 7.6 - 0.3 * bank, 14000,
+                              (RED_LAMP, AMBER_LAMP, WHITE_LAMP)[(ty + bank) % 3], 0.7))
+    # dim lamps, pruned at every sweep on their score
+    for bank in range(4):
+        lamps.append(Lamp(16 * bank + 8.6, band_top + 16 * 20 + 6.4, 8000, WHITE_LAMP, 0.7))
+    # above and below the band
+    lamps.append(Lamp(30.4, 5.6, 14000, RED_LAMP, 0.7))
+    lamps.append(Lamp(40.3, band_top + 513.4, 14000, WHITE_LAMP, 0.7))
+    beats = []
+    for frame in range(frames):
+        beats += frame_beats(render(width, height, lamps, rng))
+    return Case("tall", "Tall band: four engines with the same settings, so each lamp gives one candidate and "
+                "three duplicates. Lamps in every bank in tile rows 0, 16, 17, 18, 24 and 31, which reach "
+                "map words 255, 270 and 465 and each bank's second macro, a lamp above the band and one "
+                "below it. Dim lamps score between 256 and the prune threshold of 458 before the decay "
+                "and are pruned at every sweep. The first rows' candidates of each frame wait at the "
+                "map during the previous sweep.", width, height, writes, beats)
+
+
+# Lamp families of the colors case: each engine accepts one family only
+FAMILY_HUES = [(1.0, 0.07, 0.04), (1.0, 0.95, 0.9), (1.0, 0.35, 0.45), (1.0, 1.5, 1.45)]
+AMBER_HUES = [(1.0, 0.4, 0.05), (1.0, 0.7, 0.08)]
+
+
+def varied_bias_table(rng, spread):
+    return [tuple(max(1, min(255, round(gain * rng.uniform(1.0 - spread, 1.0 + spread)))) for gain in entry)
+            for entry in bias_table()]
+
+
+def family_engines(rng):
+    red_amber = dict(t_red=6, t_amber=12, t_wlo=255, t_whi=0, t_bmax=4)
+    boxes = [(12, 20), (4, 9), (21, 30)]
+    engines = [EngineSetting(sigma=0.6, threshold=60, bias=varied_bias_table(rng, 0.3), **red_amber)]
+    for low, high in boxes:
+        engines.append(EngineSetting(sigma=0.6, threshold=60, bias=varied_bias_table(rng, 0.3),
+                                     t_red=0, t_amber=0, t_wlo=low, t_whi=high, t_bmax=0))
+    return engines
+
+
+def lamps_near(candidates, lamps):
+    """Index of the lamp that each candidate belongs to."""
+    found = {}
+    for candidate in candidates:
+        for index, lamp in enumerate(lamps):
+            if abs(candidate.cx - lamp.x) <= 2 and abs(candidate.cy - lamp.y) <= 2:
+                found.setdefault(index, set()).add(candidate.engine)
+    return found
+
+
+def frame_peaks(raw, config, height):
+    balanced = tld.white_balance(raw, config.gains)
+    return balanced, [tld.engine_candidates(balanced, height, engine, number, keep_rejected=True)
+                      for number, engine in enumerate(config.engines)]
+
+
+def bias_entry(candidate):
+    return 4 * tld.bayer_phase(candidate.cx, candidate.cy) + 2 * (candidate.off_x > 0) + (candidate.off_y > 0)
+
+
+def colors():
+    rng = np.random.default_rng(1111)
+    width, height, frames = 256, 64, 4
+    engines = family_engines(rng)
+    writes = register_writes(width, height, engines,
+                             MapSetting(confirm_score=100, confirm_frames=1, prune_score=20, max_age=1, decay=2))
+    config = tld.Config.from_writes(writes)
+
+    beats = []
+    distinguished = set()
+    for frame in range(frames):
+        # early lamps in bank 0's tiles, which wait at the map during the previous sweep; six of
+        # each family, with hues drawn again until their own engine accepts them
+        early = []
+        for tile in (0, 4, 8, 12):
+            for step in range(6):
+                early.append(Lamp(16 * tile + 2.5 + 5 * (step % 3) + rng.uniform(0.0, 1.0),
+                                  5.0 + 4 * (step // 3) + rng.uniform(0.0, 0.8), rng.uniform(5000, 9000),
+                                  FAMILY_HUES[(tile // 4 + step + frame) % 4], 0.65))
+        families = [FAMILY_HUES.index(lamp.color) for lamp in early]
+
+        # the rest on a grid, with hues jittered so that some sit at a class boundary
+        grid = []
+        for row in range(5):
+            for column in range(30):
+                family = int(rng.integers(0, 6))
+                base = AMBER_HUES[family - 4] if family >= 4 else FAMILY_HUES[family]
+                hue = (1.0, base[1] * rng.uniform(0.7, 1.3), base[2] * rng.uniform(0.7, 1.3))
+                grid.append(Lamp(8 * column + 10 + rng.uniform(-1.0, 1.0), 17 + 9 * row + rng.uniform(-1.0, 1.0),
+                                 rng.uniform(4000, 9000), hue, 0.65))
+
+        # Keep only lamps that one engine at most accepts, so that no two engines meet and the
+        # lists do not depend on the merge order.
+        for attempt in range(20):
+            lamps = early + grid
+            raw = render(width, height, lamps, np.random.default_rng(1200 + frame))
+            balanced, peaks = frame_peaks(raw, config, height)
+            accepted = [c for engine_peaks in peaks for c in engine_peaks if c.color]
+            owners = lamps_near(accepted, lamps)
+            again = [index for index in range(len(early)) if owners.get(index, set()) != {families[index]}]
+            for index in again:
+                base = FAMILY_HUES[families[index]]
+                early[index].color = (1.0, base[1] * rng.uniform(0.7, 1.3), base[2] * rng.uniform(0.7, 1.3))
+            if not again:
+                break
+        lamps = [lamp for index, lamp in enumerate(lamps) if len(owners.get(index, ())) <= 1]
+
+        # engine 0 red lamps at the carry boundary of each filter's horizontal sum
+        image = DARK_LEVEL + np.random.default_rng(1200 + frame).normal(0.0, NOISE, (height, width))
+        add_lamps(image, lamps)
+        peaks_at_carry = []
+        for second, x in ((False, 40.3 + 50 * frame), (True, 70.6 + 50 * frame)):
+            lamp, peak = carry_lamp(image, x, 58.4, FAMILY_HUES[0], config, 0, second)
+            add_lamps(image, [lamp])
+            peaks_at_carry.append(peak)
+        raw = quantize(image)
+        beats += frame_beats(raw)
+
+        # entries told apart: a peak of entry k that another entry's gains would classify otherwise
+        balanced, peaks = frame_peaks(raw, config, height)
+        found = [(c.cx, c.cy) for c in peaks[0] if c.color]
+        assert all(peak in found for peak in peaks_at_carry), f"colors: frame {frame} carry lamps not found"
+        for number, engine in enumerate(config.engines):
+            for peak in peaks[number]:
+                entry = bias_entry(peak)
+                for other in range(16):
+                    trial = tld.EngineConfig(**{**engine.__dict__, "bias": list(engine.bias)})
+                    trial.bias[entry] = engine.bias[other]
+                    if tld.classify(balanced, peak.cx, peak.cy, peak.off_x, peak.off_y, trial) != peak.color:
+                        distinguished.add((number, entry, other))
+    return Case("colors", "Bias table and color classes: each engine has its own bias table, every entry "
+                "different, and accepts one family of lamp colors only (engine 0 red and amber, engines "
+                "1 to 3 white at three different ratios), so no two engines meet and every accepted "
+                "candidate reaches the map. Hues vary around the class boundaries: for "
+                f"{len(distinguished)} of the 960 pairs of an engine's entry and another entry, a peak "
+                "of the first would be classified otherwise with the second's gains. Engine 0 has two "
+                "red lamps a frame whose horizontal sums of filter A and B stand one or two codes below "
+                "a carry into the shift. Early lamps in bank 0's tiles "
+                "wait at the map during the previous sweep, then fill that bank's queue. Every hit tile "
+                "is reported in its frame.", width, height, writes, beats)
+
+
+CASE_BUILDERS = [workload, map_rate, lamps_burst, halving, duplicates, glints, errors, overflow, wide, tall,
+                 colors]
 
 
 def main():

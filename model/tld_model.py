@@ -289,8 +289,9 @@ def classify(balanced, cx, cy, off_x, off_y, config):
     return 0
 
 
-def engine_candidates(balanced, height, config, engine=0, taps=7):
-    """Candidates of one engine for one frame, in raster order of the peak."""
+def engine_candidates(balanced, height, config, engine=0, taps=7, keep_rejected=False):
+    """Candidates of one engine for one frame, in raster order of the peak. With keep_rejected,
+    the rejected peaks are listed too, with class 0."""
     radius = taps // 2
     rows, width = balanced.shape
     last_row = min(height, rows) - 5
@@ -324,7 +325,7 @@ def engine_candidates(balanced, height, config, engine=0, taps=7):
         off_x = refine(d(cx - 1, cy), response, d(cx + 1, cy))
         off_y = refine(d(cx, cy - 1), response, d(cx, cy + 1))
         color = classify(balanced, cx, cy, off_x, off_y, config)
-        if color:
+        if color or keep_rejected:
             candidates.append(Candidate(cx, cy, off_x, off_y, response, color, engine))
     return candidates
 

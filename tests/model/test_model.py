@@ -107,6 +107,15 @@ def test_candidate_window():
         assert [(c.cx, c.cy) for c in candidates] == ([(cx, cy)] if found else []), (cx, cy)
 
 
+def test_rejected_peaks_listed_on_request():
+    # all ratio thresholds zero: every peak is rejected
+    config = engine([512, 256, 0, 0], [256, 192, 128, 64], threshold=100)
+    frame = point_frame(4000, background=100)
+    assert tld.engine_candidates(frame, 20, config) == []
+    peaks = tld.engine_candidates(frame, 20, config, keep_rejected=True)
+    assert [(c.cx, c.cy, c.color) for c in peaks] == [(10, 10, 0)]
+
+
 def test_five_taps_ignore_the_last_coefficient():
     frame = point_frame(4000)
     plain = engine([400, 200, 60, 0], [300, 150, 100, 0])
