@@ -95,7 +95,8 @@
       "+test=halving +raw_valid=80 +lamp_ready=80 +seed=6",
       "+test=overflow +seed=7",
       "+test=duplicates_glints",
-      "+test=errors +seed=1"
+      "+test=errors +seed=1",
+      "+test=scenes +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

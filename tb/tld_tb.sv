@@ -154,8 +154,8 @@ module tld_tb;
   bit snapshot_lost_allowed = 1'b0;
   int snapshot_next = 0;
   int snapshot_frame_offset = 0;
-  // frame whose snapshot follows one that was not copied, so has MISSED set
-  int snapshot_missed_frame = -1;
+  // frames whose snapshots follow one that was not copied, so have MISSED set
+  bit snapshot_missed [0:FRAME_DEPTH-1];
   int snapshot_target = 0;
   int snapshot_checked = 0;
   int snapshot_lost = 0;
@@ -375,7 +375,9 @@ module tld_tb;
     check_ready_spacing = (name != "errors") && test_name != "resets" && test_name != "reset_window";
     snapshot_target = snapshot_count;
     snapshot_frame_offset = 0;
-    snapshot_missed_frame = -1;
+    foreach (snapshot_missed[frame]) begin
+      snapshot_missed[frame] = 1'b0;
+    end
     snapshot_checked = 0;
     $display("case %s: %0d register writes, %0d raw beats, %0d lamp beats, %0d frames, %0d snapshots",
              name, reg_count, raw_count, lamp_count, frame_count, snapshot_count);
@@ -450,10 +452,10 @@ module tld_tb;
                        words[0][19:16]));
       end
       if (frame != snapshot_next && !snapshot_resync
-          && !(snapshot_next == snapshot_missed_frame - 1 && frame == snapshot_missed_frame)) begin
+          && !(missed_next(snapshot_next) && frame == snapshot_next + 1)) begin
         fail($sformatf("snapshot of frame %0d arrived, expected frame %0d", frame, snapshot_next));
       end
-      if (snapshot_next == snapshot_missed_frame - 1 && frame != snapshot_missed_frame) begin
+      if (!snapshot_resync && missed_next(snapshot_next) && frame != snapshot_next + 1) begin
         fail($sformatf("snapshot of frame %0d arrived, while frame %0d's should not have been copied", frame,
                        snapshot_next));
       end
@@ -480,6 +482,11 @@ module tld_tb;
     hclk_cycles(3);
   endtask
 
+  // frame's counts are not copied, since the next frame's snapshot has MISSED set
+  function automatic bit missed_next(input int frame);
+    return frame + 1 < FRAME_DEPTH && frame >= 0 && snapshot_missed[frame + 1];
+  endfunction
+
   task automatic compare_snapshot(input int frame, input logic [31:0] words [0:SNAPSHOT_WORDS-1]);
     string names [0:SNAPSHOT_WORDS-1];
     logic [31:0] sum_seen;
@@ -491,7 +498,7 @@ module tld_tb;
       expected[word] = case_snapshots[frame * SNAPSHOT_WORDS + word];
     end
     expected[0][15:0] = expected[0][15:0] + 16'(snapshot_frame_offset);
-    if (frame + snapshot_frame_offset == snapshot_missed_frame) begin
+    if (frame + snapshot_frame_offset < FRAME_DEPTH && snapshot_missed[frame + snapshot_frame_offset]) begin
       expected[0][16] = 1'b1;
     end
     if (!counts_only || frame == 0) begin
@@ -665,6 +672,8 @@ module tld_tb;
 
   //--------------------------------------------------------------------------
   // core reset helpers
+
+  localparam int MINIMUM_RESET_PS = 16000;
 
   // Asserts rst_core_n for length_ps, half a cycle away from any edge. The
   // lamp beats and snapshots that follow belong to a new frame count.
@@ -848,32 +857,54 @@ module tld_tb;
 
   // R7, and a summary beat written while the previous snapshot is in transfer:
   // hclk stops for 5 us just after frame 20's summary beat, so frame 21's
-  // counts are not copied and frame 22's snapshot has MISSED set.
+  // counts are not copied and frame 22's snapshot has MISSED set. It stops
+  // again once frame 30's snapshot is visible, before the handshake has
+  // returned to idle, so frame 31's counts are not copied either.
   task automatic run_halving();
     int percent;
+    longint start;
     raw_pattern_options();
     if ($value$plusargs("lamp_ready=%d", percent)) begin
       u_sink.pattern = u_sink.PATTERN_RANDOM;
       u_sink.ready_percent = percent;
     end
     load_case(case_name);
-    if (frame_count < 24) begin
-      fail("halving: the case needs 24 frames or more");
+    if (frame_count < 34) begin
+      fail("halving: the case needs 34 frames or more");
     end
     power_up();
     configure("halving: configure");
     source_start(0, raw_count, "start of the case");
+
+    // request still high
     wait_summaries(21, "halving: frame 20");
     u_ahb.lock();
     @(negedge hclk);
     hclk_stretch_ps = 5000000;
     @(posedge hclk);
     u_ahb.unlock();
-    snapshot_missed_frame = 22;
+    snapshot_missed[22] = 1'b1;
+
+    // acknowledge high, request falling
+    wait_summaries(31, "halving: frame 30");
+    u_ahb.lock();
+    start = core_cycle;
+    do begin
+      @(posedge hclk);
+      if (core_cycle - start > 2000) begin
+        fail("halving: frame 30's snapshot not visible 2,000 cycles after its summary beat");
+      end
+    end while (irq !== 1'b1);
+    @(negedge hclk);
+    hclk_stretch_ps = 5000000;
+    @(posedge hclk);
+    u_ahb.unlock();
+    snapshot_missed[32] = 1'b1;
+
     wait_source("halving");
     wait_outputs("halving");
-    if (snapshot_checked != snapshot_count - 1) begin
-      fail($sformatf("halving: %0d snapshots checked, expected all but frame 21's", snapshot_checked));
+    if (snapshot_checked != snapshot_count - 2) begin
+      fail($sformatf("halving: %0d snapshots checked, expected all but frames 21 and 31", snapshot_checked));
     end
   endtask
 
@@ -918,6 +949,56 @@ module tld_tb;
                        snapshot_lamps[frame], u_sink.lamps_by_frame[frame]));
       end
     end
+  endtask
+
+  // Widest frame, tall band and the colors case, exact. In the colors case the
+  // core reset falls just after frame 1's summary beat has left, while frame
+  // 2's early candidates go into bank 0's queue; the map must come back empty,
+  // so the case played again after a new commit gives its lists.
+  task automatic run_scenes();
+    longint start;
+    run_case("wide");
+    run_case("tall");
+
+    load_case("colors");
+    if (frame_count < 3) begin
+      fail("scenes: the colors case needs three frames or more");
+    end
+    power_up();
+    configure("scenes: configure colors");
+    u_sink.limit = lamp_end(1);
+    snapshot_target = 2;
+    source_start(0, u_raw.frame_start(3), "scenes: colors frames 0 to 2");
+    wait_summaries(2, "scenes: colors frame 1");
+    if (!u_raw.idle() && u_raw.next <= u_raw.frame_start(2)) begin
+      fail("scenes: frame 2 had not started when frame 1's summary beat left");
+    end
+    snapshot_lost_allowed = 1'b1;
+    core_cycles(2 + random_below(random_state, 4));
+    $display("[%0.3f ns] scenes: rst_core_n asserted at raw beat %0d, just after frame 1's summary beat",
+             $realtime, u_raw.next);
+    core_reset_pulse(MINIMUM_RESET_PS);
+
+    // the rest of the cut frame is taken and discarded
+    start = core_cycle;
+    while (!u_raw.idle()) begin
+      @(posedge clk_core);
+      if (core_cycle - start > 200000) begin
+        fail($sformatf("scenes: raw beat %0d of the cut frame not taken after the core reset", u_raw.next));
+      end
+    end
+    if (u_sink.index != 0) begin
+      fail("scenes: a lamp beat left after the core reset before any frame");
+    end
+    ahb_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+    configure("scenes: configure colors after the core reset");
+    snapshot_resync = 1'b1;
+    u_sink.limit = lamp_count;
+    snapshot_target = snapshot_count;
+    stream(0, raw_count, "scenes: colors after the core reset");
+    wait_outputs("scenes: colors after the core reset");
+    $display("scenes: colors, %0d lamp beats and %0d snapshots after the core reset", u_sink.index,
+             snapshot_checked);
   endtask
 
   task automatic run_duplicates_glints();
@@ -1587,8 +1668,6 @@ module tld_tb;
   // R5: each reset alone, at its minimum length, in each cycle of a transfer
   // between the clocks
 
-  localparam int MINIMUM_RESET_PS = 16000;
-
   // first offset of the commit sweeps, for diagnosis
   int window_first = 0;
   localparam int HCLK_RESET_CYCLES = 7;
@@ -2035,6 +2114,7 @@ module tld_tb;
       "overflow":    run_overflow();
       "duplicates_glints": run_duplicates_glints();
       "errors":      run_errors();
+      "scenes":      run_scenes();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2064,6 +2144,7 @@ module tld_tb;
       "halving":           limit_us = 500;
       "overflow":          limit_us = 200;
       "duplicates_glints": limit_us = 500;
+      "scenes":            limit_us = 1000;
       default:             limit_us = 300;
     endcase
     void'($value$plusargs("timeout_us=%d", limit_us));
