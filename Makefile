@@ -83,9 +83,8 @@ $(TAPS_SYNTH)/summary.txt: $(foreach taps,$(TRIAL_TAPS),$(TAPS_SYNTH)/taps$(taps
 
 # Continuous integration
 # Every step runs, and a step that needs an earlier one fails when that one did,
-# so that no stale layout or netlist is judged. Mutants join the sign-off checks
-# once the testbench passes.
-CI_SIGNOFF_CHECKS ?= lock,design,bench
+# so that no stale layout or netlist is judged.
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_SIGNOFF_CORES ?= 8
 CI_LOGS = $(BUILD)/ci
 CI_SIGNOFF = signoff run -j $(CI_SIGNOFF_CORES)
