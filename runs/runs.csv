@@ -24,3 +24,4 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,note
 110,tld,global route,6.1,0,,0,,,,0.48 um between column halves
 110,tld,final,35.0,0,8.6,0,0,72801,10233.4,routed with GDS; flow report on extracted parasitics; 5676 hold buffers; SLVT 9.8%
 110,tld,sign-off layout (engine views in a scratch configuration),45.5,0,7.8,0,0,72801,10233.4,ten layout groups pass; hold FF +7.8 ps; skew 45 ps; port skew 27 ps
+004,scale_engine,whole sign-off PASS,19.8,0,8.6,0,0,24450,4181.3,"IR 0.39%; mutants 90%/80%; coverage 100%; 8 min"
