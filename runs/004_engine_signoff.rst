@@ -30,8 +30,7 @@ IR drop                     0.39% (2.7 mV)      fed at the engine's 57 M6 pin sh
 coverage                    100% lines and      engine modules, from the top-level bench
                             branches
 mutants                     90% and 80%         general and control draws
-cells                       20,734 synthesized,
-                            24,450 placed
+cells                       20,734              synthesized; 24,450 placed and routed
 ==========================  ==================  ==========================================
 
 Two earlier attempts of the same week failed and led to fixes. The gate-level runs stopped
