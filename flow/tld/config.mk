@@ -89,8 +89,17 @@ export CTS_ARGS = -max_skew 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/tld_post_cts.tcl
 
-# Hold
+# Repair margins (ps)
+# Setup is repaired 40 ps beyond the constraints after the tree and on the
+# global routes, because detailed routing and extraction took up to 36 ps
+# from the map's write-word paths.
+export SETUP_SLACK_MARGIN = 40
 export HOLD_SLACK_MARGIN = 10
+
+# Global route
+# Repair on the global routes is timing only, in the hook.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/tld_post_grt.tcl
 
 # Final views
 # The routed engine's layout goes into the top's GDS. The SRAMs have none.

@@ -1,0 +1,17 @@
+# Top repair on global routes, timing only
+#
+# The flow's own repair at this stage starts with a design repair, which here
+# buffered 14,000 nets into and over the map SRAMs for their edge rates, about
+# 18,000 cells that no slew or load limit asked for. They went into the gaps
+# between the map's bank columns and overfilled them (148% at the east pair),
+# so that step is skipped and only setup and hold are repaired here.
+
+global_route -start_incremental
+repair_timing_helper
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+check_placement -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
