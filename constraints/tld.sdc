@@ -8,6 +8,11 @@ create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name hclk -period $bus_period [get_ports hclk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+
+# The first late change lands in the map's score-update stage, which must keep
+# 60 ps of setup slack in the base revision. Its write-word registers therefore
+# get the 27 ps uncertainty plus those 60 ps, in the flow only.
+set_clock_uncertainty -setup 87 [get_pins {u_map.bank_slice*write_data*/CLK}]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
