@@ -25,3 +25,9 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,note
 110,tld,final,35.0,0,8.6,0,0,72801,10233.4,routed with GDS; flow report on extracted parasitics; 5676 hold buffers; SLVT 9.8%
 110,tld,sign-off layout (engine views in a scratch configuration),45.5,0,7.8,0,0,72801,10233.4,ten layout groups pass; hold FF +7.8 ps; skew 45 ps; port skew 27 ps
 004,scale_engine,whole sign-off PASS,19.8,0,8.6,0,0,24450,4181.3,"IR 0.39%; mutants 90%/80%; coverage 100%; 8 min"
+111,tld,global route (rebuild),,,,failed,,,,"new netlist and engine views; design repair on the global routes added 18,326 buffers, 148% at the east map pair gap"
+111,tld,final,-12.6,-49.9,7.0,0,0,79228,10088.9,"repair on the global routes for timing only; 87 ps on the write-word registers; 8,091 hold buffers"
+111,tld,sign-off layout,-10.4,,7.2,0,0,79228,10088.9,"slack fails (lamp_tready to u_lamps.used, 1 end); port skew 49.4 ps at SS"
+112,tld,final,20.2,0,8.1,0,0,83434,10475.0,"setup repair margin 40 ps; 11,438 hold buffers; SLVT not counted"
+112,tld,sign-off layout,25.7,0,8.3,0,0,83434,10475.0,"11 of 12 groups pass; port skew 49.4 ps at SS fails; score-update stage +91.0 ps at SS"
+112,tld,sign-off decks and IR,,,,,9099,83434,10475.0,"LVS passes; DRC M7.W.2 8109, V6.S 970, M5.W.3 20 on 361 of 1804 windows; IR VDD 6.06% VSS 4.84% (scratch limits, 283.8 mW)"
