@@ -69,4 +69,16 @@ S6     medium    A six-tap kernel has no center tap, so a one-pixel    ``TAPS`` 
 D1     medium    A snapshot taken when the summary beat leaves a       The snapshot is taken when the sweep writes the       bench ``lamps_held``
                  held-off stream could include counts of the next      summary beat, before any unit sees the next frame's
                  frame, whose candidates flow once the sweep ends.     marker.
+D2     medium    A short frame with few candidates fitted in the       The merge holds the marker that completes a frame     bench ``errors``
+                 buffers ahead of the map, so the merge took its last  until the previous frame's summary beat is written.
+                 marker while the map still swept the previous frame,
+                 and that frame's snapshot read the next frame's
+                 counts and flags.
+D3     medium    The plan tapped SRAM clock pins 50 ps early. With     Each SRAM clock pin takes the tree tap that leaves    engine clock tree run record
+                 typical-only SRAM views the read side then broke      the least hold to repair (leads of -3 to +9 ps in
+                 hold at the slow corner, and 768 hold buffers landed  the engine).
+                 on the engine's capture registers.
+D4     low       Chains of about 1,100 flops assumed fewer flops. The  None: the pin split is fixed by the port list, and    sizing run record; scan shift
+                 first synthesis gives 2,010 to 2,012 on the 16        16 and 2 already gives the shortest longest chain,    simulation
+                 clk_core chains and 1,312 on the two hclk chains.     since chains never mix clocks.
 =====  ========  ====================================================  ====================================================  =====================================
