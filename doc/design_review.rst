@@ -4,7 +4,7 @@ Design review
 
 The plan was reviewed before design work by reading the requirements and the plan only, and
 working concrete cases through it. A second reading of the plan found cases S1 to S6. Rows D1
-and later come from faults found while the specification and the design were written. Each
+and later come from faults found while the specification, the design and its layout were made. Each
 row names the run or test that covers it. Bench runs are the ``+test=`` runs of the top-level
 testbench; model tests are in ``tests/model``.
 
