@@ -32,3 +32,4 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,note
 112,tld,sign-off layout,25.7,0,8.3,0,0,83434,10475.0,"11 of 12 groups pass; port skew 49.4 ps at SS fails; score-update stage +91.0 ps at SS"
 112,tld,sign-off decks and IR,,,,,9099,83434,10475.0,"LVS passes; DRC M7.W.2 8109, V6.S 970, M5.W.3 20 on 361 of 1804 windows; IR VDD 6.06% VSS 4.84% (scratch limits, 283.8 mW)"
 113,tld,whole sign-off FAIL,25.7,0,8.3,0,9099,,10475,"clocks port skew 49.4 ps; drc M7.W.2/V6.S/M5.W.3; power and ir cannot run (locked macro power); config faults mended"
+114,flat,flat timing,19.8,0,8.3,,,,,"func and shift at SS and FF pass; engines linked as netlists"
