@@ -136,13 +136,47 @@ set crossing [odb::dbBlockage_create $block [ord::microns_to_dbu $channel_west] 
     [ord::microns_to_dbu [expr {$spine_south + $plan::spine}]]]
 $crossing setSoft
 
+# The spine's mouths: from the crossing square to the nearest signal pins of
+# the engines on either side, 5.4 um each. Every wire between the crossing and
+# an engine turns into the spine there, and cells placed in them took the
+# horizontal tracks that those turns need: global routing ended over the
+# adjusted capacity at both mouths. They are kept clear like the square.
+set spine_low [ord::microns_to_dbu $spine_south]
+set spine_high [ord::microns_to_dbu [expr {$spine_south + $plan::spine}]]
+set west_mouth [ord::microns_to_dbu $west]
+set east_mouth [ord::microns_to_dbu $east]
+foreach {inst side} [list $engine0 west $engine2 west $engine1 east $engine3 east] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set box [$iterm getBBox]
+        if {$side eq "west"} {
+            set west_mouth [expr {max($west_mouth, [$box xMax])}]
+        } else {
+            set east_mouth [expr {min($east_mouth, [$box xMin])}]
+        }
+    }
+}
+foreach {x0 x1} [list $west_mouth [ord::microns_to_dbu $channel_west] \
+    [ord::microns_to_dbu $channel_east] $east_mouth] {
+    if {$x1 <= $x0} {
+        utl::error FLW 947 "an engine pin stands in the crossing square"
+    }
+    [odb::dbBlockage_create $block $x0 $spine_low $x1 $spine_high] setSoft
+}
+utl::info FLW 948 [format "spine kept clear from %.3f to %.3f um" \
+    [plan::microns $west_mouth] [plan::microns $east_mouth]]
+
 # Register file
 # The hclk registers keep to the strip between the west edge and the line
 # store, so that the mouth of the central channel stays free for the column,
 # the merge and the candidates on their way to the map. The configuration
 # load mux and the AHB read mux go with them: the strip's only ways out lie
 # over the line store and the engines, and a mux left outside would draw all
-# of the window's 2,184 bits across them.
+# of the window's 2,184 bits across them. So does the next-state logic of every
+# register-file flop: left outside, the placer drew the capture and hold muxes
+# of the snapshot and the write muxes of the settings out beside the line
+# store, and each bit crossed the strip's edge twice, where global routing
+# then ended over the adjusted capacity.
 proc is_logic {inst} {
     set master [$inst getMaster]
     return [expr {![$master isBlock] && ![regexp {^(SDF|DFF|ICG|TAP|TIE)} [$master getName]]}]
@@ -177,6 +211,10 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match u_registers.* $name]} {
         lappend register_file $inst
+        set d [$inst findITerm D]
+        if {$d ne "NULL"} {
+            lappend mux_ends $d
+        }
     } elseif {[string match u_commit.cfg_data* $name]} {
         lappend mux_ends [$inst findITerm D]
     }

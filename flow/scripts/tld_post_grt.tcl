@@ -11,6 +11,15 @@ repair_timing_helper
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
+# The incremental update reroutes only the nets that the repair touched, around
+# the places they crowd, and left a few edges over the adjusted capacity where
+# the first route had none. The whole design is routed again with the flow's
+# congestion rounds, from the repaired netlist, so that detailed routing starts
+# from a route without overflow, and its guides are written anew.
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt
+write_guides $::env(RESULTS_DIR)/route.guide
+
 check_placement -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
