@@ -37,17 +37,28 @@ foreach bank [lsort $banks] {
     set tag "eco1_bank$index"
     incr index
 
-    # Amber decode: bit 1 set and bit 0 clear
-    eco::add_cell ${tag}_class_high INVx1_ASAP7_75t_L
-    eco::connect ${tag}_class_high A [[register_output $bank 1] getName]
+    # Amber decode: bit 1 set and bit 0 clear. Each select is one gate from
+    # one register's complement and two from the other's, and each half of
+    # the mux has its own pair of gates, so that no select drives more than
+    # eight bits.
+    set class_high [[register_output $bank 1] getName]
+    set class_low [[register_output $bank 0] getName]
+    eco::add_cell ${tag}_class_high INVx2_ASAP7_75t_SL
+    eco::connect ${tag}_class_high A $class_high
     eco::drive ${tag}_class_high Y ${tag}_class_high_output
-    eco::add_cell ${tag}_other NAND2x2_ASAP7_75t_L
-    eco::connect ${tag}_other A ${tag}_class_high_output
-    eco::connect ${tag}_other B [[register_output $bank 0] getName]
-    eco::drive ${tag}_other Y ${tag}_other_output
-    eco::add_cell ${tag}_amber INVx3_ASAP7_75t_L
-    eco::connect ${tag}_amber A ${tag}_other_output
-    eco::drive ${tag}_amber Y ${tag}_amber_output
+    eco::add_cell ${tag}_class_low INVx2_ASAP7_75t_SL
+    eco::connect ${tag}_class_low A $class_low
+    eco::drive ${tag}_class_low Y ${tag}_class_low_output
+    foreach half {low high} {
+        eco::add_cell ${tag}_other_$half OR2x4_ASAP7_75t_SL
+        eco::connect ${tag}_other_$half A $class_high
+        eco::connect ${tag}_other_$half B ${tag}_class_low_output
+        eco::drive ${tag}_other_$half Y ${tag}_other_${half}_output
+        eco::add_cell ${tag}_amber_$half AND2x4_ASAP7_75t_SL
+        eco::connect ${tag}_amber_$half A ${tag}_class_high_output
+        eco::connect ${tag}_amber_$half B $class_low
+        eco::drive ${tag}_amber_$half Y ${tag}_amber_${half}_output
+    }
 
     # Halving mux on the complemented addend, bits 31 to 16
     set outputs {}
@@ -56,15 +67,16 @@ foreach bank [lsort $banks] {
     }
     for {set bit 16} {$bit < 32} {incr bit} {
         set cell ${tag}_addend_$bit
+        set half [expr {$bit < 24 ? "low" : "high"}]
         if {$bit < 31} {
-            eco::add_cell $cell AO22x1_ASAP7_75t_L
-            eco::connect $cell A1 ${tag}_amber_output
+            eco::add_cell $cell AO22x2_ASAP7_75t_SL
+            eco::connect $cell A1 ${tag}_amber_${half}_output
             eco::connect $cell A2 [[dict get $outputs [expr {$bit + 1}]] getName]
-            eco::connect $cell B1 ${tag}_other_output
+            eco::connect $cell B1 ${tag}_other_${half}_output
             eco::connect $cell B2 [[dict get $outputs $bit] getName]
         } else {
             eco::add_cell $cell OR2x2_ASAP7_75t_L
-            eco::connect $cell A ${tag}_amber_output
+            eco::connect $cell A ${tag}_amber_${half}_output
             eco::connect $cell B [[dict get $outputs $bit] getName]
         }
         eco::drive $cell Y ${cell}_output

@@ -71,8 +71,28 @@ proc eco::move_load {name pin net_name} {
 }
 
 # Logic loads of a net move to another: every input but scan inputs and the
-# new cells. A buffer or inverter among them must not lead to a scan input.
+# new cells. A buffer that also feeds a scan input stays where it is for that
+# input, and its own logic loads move in its place; an inverter that feeds one
+# stops the edit.
 proc eco::move_logic_loads {net net_name} {
+    if {![eco::move_loads_below $net $net_name]} {
+        utl::error FLW 968 "ECO: net [$net getName] has no logic load to move"
+    }
+}
+
+proc eco::feeds_scan {inst} {
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach load [[$output getNet] getITerms] {
+            if {[[$load getMTerm] getName] eq "SI"} {
+                return [$output getNet]
+            }
+        }
+    }
+    return ""
+}
+
+proc eco::move_loads_below {net net_name} {
     variable added
     variable touched
     set target [eco::net $net_name]
@@ -83,23 +103,23 @@ proc eco::move_logic_loads {net net_name} {
         set inst [$iterm getInst]
         if {[lsearch -exact $added $inst] >= 0} continue
         if {[[$iterm getMTerm] getName] eq "SI"} continue
-        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-            foreach output [$inst getITerms] {
-                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-                foreach load [[$output getNet] getITerms] {
-                    if {[[$load getMTerm] getName] eq "SI"} {
-                        utl::error FLW 967 "ECO: [$inst getName] on [$net getName] also feeds a scan input"
-                    }
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+            set scan_net [eco::feeds_scan $inst]
+            if {$scan_net ne ""} {
+                if {[string match INV* $master]} {
+                    utl::error FLW 967 "ECO: [$inst getName] on [$net getName] inverts on its way to a scan input"
                 }
+                utl::info FLW 969 "ECO: [$inst getName] on [$net getName] stays for its scan input"
+                incr moved [eco::move_loads_below $scan_net $net_name]
+                continue
             }
         }
         $iterm disconnect
         $iterm connect $target
         incr moved
     }
-    if {!$moved} {
-        utl::error FLW 968 "ECO: net [$net getName] has no logic load to move"
-    }
+    return $moved
 }
 
 proc eco::move_port {name net_name} {
