@@ -14,9 +14,12 @@ set window $::env(PORT_CLOCK_WINDOW)
 set rounds $::env(PORT_CLOCK_ROUNDS)
 set buffer_cell $::env(PORT_CLOCK_BUFFER)
 
-# Registers on the stream ports' paths, found in the database: forward from
-# each input through combinational cells to the registers it reaches, and
-# back from each output to the registers that drive it. Clock gates end a walk.
+# Registers on the stream and scan ports' paths, found in the database:
+# forward from each input through combinational cells to the registers it
+# reaches, and back from each output to the registers that drive it. Clock
+# gates end a walk. The scan chains' first and last flops count, because
+# sign-off holds every port register of clk_core to the window in each mode,
+# and a chain that ends on an early leaf missed it by 14 ps.
 proc is_register {inst} {
     set master [$inst getMaster]
     return [expr {[$master isSequential] && ![string match ICG* [$master getName]]}]
@@ -70,15 +73,18 @@ proc port_register_clocks {} {
         set name [$bterm getName]
         set net [$bterm getNet]
         if {$net eq "NULL"} continue
-        if {[regexp {^(raw_tdata|raw_tvalid|raw_tlast|raw_tuser|lamp_tready)} $name]} {
+        if {[regexp {^(raw_tdata|raw_tvalid|raw_tlast|raw_tuser|lamp_tready|scan_in)} $name]} {
             walk_forward $net forward registers
-        } elseif {[regexp {^(raw_tready|lamp_tdata|lamp_tvalid|lamp_tlast)} $name]} {
+        } elseif {[regexp {^(raw_tready|lamp_tdata|lamp_tvalid|lamp_tlast|scan_out)} $name]} {
             walk_back $net back registers
         }
     }
     set pins {}
     foreach inst [array names registers] {
-        lappend pins [get_pins "[$inst getName]/CLK"]
+        set pin [get_pins "[$inst getName]/CLK"]
+        if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_full_name $clock}] clk_core] >= 0} {
+            lappend pins $pin
+        }
     }
     return $pins
 }
@@ -93,7 +99,7 @@ proc mean_arrival {} {
 }
 
 set port_clocks [port_register_clocks]
-utl::info FLW 981 "[llength $port_clocks] registers on the stream ports' paths"
+utl::info FLW 981 "[llength $port_clocks] clk_core registers on the stream and scan ports' paths"
 
 for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
