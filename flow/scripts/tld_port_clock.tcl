@@ -17,12 +17,12 @@ set buffer_cell $::env(PORT_CLOCK_BUFFER)
 # Registers on the stream and scan ports' paths, found in the database:
 # forward from each input through combinational cells to the registers it
 # reaches, and back from each output to the registers that drive it. Clock
-# gates end a walk. The scan chains' first and last flops count, because
-# sign-off holds every port register of clk_core to the window in each mode,
-# and a chain that ends on an early leaf missed it by 14 ps.
+# gates and macros end a walk. The scan chains' first and last flops count,
+# because sign-off holds every port register of clk_core to the window in
+# each mode, and a chain that ended on an early leaf missed it by 14 ps.
 proc is_register {inst} {
     set master [$inst getMaster]
-    return [expr {[$master isSequential] && ![string match ICG* [$master getName]]}]
+    return [expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}]
 }
 
 proc walk_forward {net visited_name registers_name} {
