@@ -130,53 +130,68 @@ ci:
 
 # Whole sign-off
 # Both levels are rebuilt to GDS from the sources, the engine first because the
-# top reads its views, then the command judges each level and the project's own
-# scripts run on the final databases. The late changes follow on the frozen
-# databases, each revision judged and checked the same way, and the hand-off
-# collects all three. Every step runs, as in ci.
+# top reads its views, and the late changes follow on the frozen databases.
+# The command then judges each level of each revision, and the project's own
+# scripts run on the final databases, in four lanes side by side: the base,
+# each revision, and the checks that read no layout. A top waits for its
+# engine's run, whose report gives it the engine's power. The hand-off
+# collects all three revisions at the end. Every step runs, as in ci.
 FINAL_CHECKS = ENGINE_CHECK_DB=$(ENGINE_RESULTS)/6_final.odb TOP_CHECK_DB=$(TOP_RESULTS)/6_final.odb
+SIGNOFF_LOGS = $(BUILD)/signoff_logs
 
 signoff:
-	@mkdir -p $(BUILD)/signoff_logs
-	@passed=0; failed=0; \
-	run() { \
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/*.status
+	@run() { \
 	    name=$$1; shift; \
 	    start=$$(date +%s); \
-	    if "$$@" > $(BUILD)/signoff_logs/$$name.log 2>&1; then \
-	        echo "PASS $$name ($$(($$(date +%s) - start)) s)"; passed=$$((passed + 1)); \
+	    if "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; then \
+	        echo PASS > $(SIGNOFF_LOGS)/$$name.status; \
+	        echo "PASS $$name ($$(($$(date +%s) - start)) s)"; \
 	    else \
-	        echo "FAIL $$name ($$(($$(date +%s) - start)) s, $(BUILD)/signoff_logs/$$name.log)"; \
-	        tail -n 4 $(BUILD)/signoff_logs/$$name.log | sed -e 's/^/    /'; \
-	        failed=$$((failed + 1)); \
+	        echo FAIL > $(SIGNOFF_LOGS)/$$name.status; \
+	        echo "FAIL $$name ($$(($$(date +%s) - start)) s, $(SIGNOFF_LOGS)/$$name.log)"; \
 	    fi; \
 	}; \
 	run engine-build $(MAKE) --no-print-directory final-engine engine-final-views; \
 	run top-build $(MAKE) --no-print-directory final-top; \
-	run engine-signoff signoff run signoff/scale_engine.toml --record; \
-	run top-signoff signoff run signoff/tld.toml --record; \
-	run flat-timing $(MAKE) --no-print-directory flat-timing; \
-	run clock-report $(MAKE) --no-print-directory clock-report; \
-	run floorplan-measure $(MAKE) --no-print-directory floorplan-measure; \
-	run scan-shift $(MAKE) --no-print-directory $(FINAL_CHECKS) scan-shift; \
-	run xcheck $(MAKE) --no-print-directory xcheck; \
-	run formal $(MAKE) --no-print-directory formal; \
-	run slvt $(PYTHON) checks/slvt_share.py --engine $(ENGINE_RESULTS)/6_final.def --top $(TOP_RESULTS)/6_final.def; \
-	run hold-buffers $(MAKE) --no-print-directory hold-buffers; \
-	run stage-margin $(MAKE) --no-print-directory stage-margin; \
 	run eco-build $(MAKE) --no-print-directory eco; \
 	run eco-count $(MAKE) --no-print-directory eco-count; \
-	run eco2-engine-signoff signoff run signoff/scale_engine_eco2.toml --record; \
-	run eco1-top-signoff signoff run signoff/tld_eco1.toml --record; \
-	run eco2-top-signoff signoff run signoff/tld_eco2.toml --record; \
-	for revision in eco1 eco2; do \
-	    set=$$(test $$revision = eco1 && echo '$(ECO1_CHECK_SET)' || echo '$(ECO2_CHECK_SET)'); \
+	{ \
+	    run engine-signoff signoff run signoff/scale_engine.toml --record; \
+	    run top-signoff signoff run signoff/tld.toml --record; \
+	    run flat-timing $(MAKE) --no-print-directory flat-timing; \
+	    run clock-report $(MAKE) --no-print-directory clock-report; \
+	    run scan-shift $(MAKE) --no-print-directory $(FINAL_CHECKS) scan-shift; \
+	    run hold-buffers $(MAKE) --no-print-directory hold-buffers; \
+	    run stage-margin $(MAKE) --no-print-directory stage-margin; \
+	} & \
+	{ \
+	    run eco2-engine-signoff signoff run signoff/scale_engine_eco2.toml --record; \
+	    run eco2-top-signoff signoff run signoff/tld_eco2.toml --record; \
 	    for check in flat-timing stage-margin scan-shift; do \
-	        run $$revision-$$check $(MAKE) --no-print-directory $$set $$check; \
+	        run eco2-$$check $(MAKE) --no-print-directory $(ECO2_CHECK_SET) $$check; \
 	    done; \
-	done; \
+	} & \
+	{ \
+	    until test -f $(SIGNOFF_LOGS)/engine-signoff.status; do sleep 20; done; \
+	    run eco1-top-signoff signoff run signoff/tld_eco1.toml --record; \
+	    for check in flat-timing stage-margin scan-shift; do \
+	        run eco1-$$check $(MAKE) --no-print-directory $(ECO1_CHECK_SET) $$check; \
+	    done; \
+	} & \
+	{ \
+	    run floorplan-measure $(MAKE) --no-print-directory floorplan-measure; \
+	    run xcheck $(MAKE) --no-print-directory xcheck; \
+	    run formal $(MAKE) --no-print-directory formal; \
+	    run slvt $(PYTHON) checks/slvt_share.py --engine $(ENGINE_RESULTS)/6_final.def --top $(TOP_RESULTS)/6_final.def; \
+	} & \
+	wait; \
 	run handoff $(MAKE) --no-print-directory handoff; \
+	passed=$$(grep -l PASS $(SIGNOFF_LOGS)/*.status | wc -l); \
+	failed=$$(grep -l FAIL $(SIGNOFF_LOGS)/*.status | wc -l); \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$failed -eq 0 -a $$passed -eq 25
 
 clean:
 	rm -rf $(BUILD)/scale_engine $(BUILD)/tld
