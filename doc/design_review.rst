@@ -5,9 +5,10 @@ Design review
 The plan was reviewed before design work by reading the requirements and the plan only, and
 working concrete cases through it. A second reading of the plan found cases S1 to S6. Rows D1
 and later come from faults found while the specification, the design and its layout were made,
-rows G1 to G3 from a review of the top's power grid of row D5, and rows G4 to G7 from the
-same review of the M8 and M9 grid that replaced it. Row M1 lists a known weakness of the
-bench, and rows E1 to E4 come from faults found while the late changes were made. Each
+rows G1 to G3 from a review of the top's power grid of row D5, rows G4 to G7 from the
+same review of the M8 and M9 grid that replaced it, and rows G8 to G10 from the top's last
+global routes and clock checks. Row M1 lists a known weakness of the
+bench, and rows E1 to E6 come from faults found while the late changes were made. Each
 row names the run or test that covers it. Bench runs are the ``+test=`` runs of the top-level
 testbench; model tests are in ``tests/model``.
 
@@ -100,10 +101,10 @@ G1     medium    The requirements put the top's power on M8 and M9,    M9 straps
                  17% of M7's tracks, also over the engines, where M7   and stack pads remain.                                record
                  is the top's only routing layer.
 G2     medium    Each rail's stacked vias under an M7 strap block the  M7 is free of straps, SRAM stacks are thinned to one  global and detailed route of the grid
-                 horizontal tracks at that rail. In the spine about    rail in four, and M4 to M7 take a layer adjustment    run record; still 143 tracks over
-                 265 M4 and M6 tracks stay usable by long routes,      of 0.10. Re-pitching the M4 and M6 tracks to the      the adjusted capacity (open)
-                 against about 256 wires crossing at the channel's     rows was not tried.
-                 west edge.
+                 horizontal tracks at that rail. In the spine about    rail in four, and M4 to M7 take a layer adjustment    run record
+                 265 M4 and M6 tracks stay usable by long routes,      of 0.10. Re-pitching the M4 and M6 tracks to the
+                 against about 256 wires crossing at the channel's     rows was not tried. The last edges over capacity are
+                 west edge.                                            rows G8 and G9.
 G3     low       The specification said top signals route on M1 to     The specification now says M2 to M7.                  specification, floorplan
                  M7; the flow routes them on M2 to M7.
 G4     high      The deck wants 1 um between long M8 shapes, so no     Bands break at every second strap of the other net    grid script (stops on a rail that
@@ -121,6 +122,27 @@ G6     medium    Chains stitched by location before the tree joined    Chains ar
                  three quarters of all hold buffers sat on them.
 G7     low       Rows of 0.34 um east of the last map column get no    None: the grid builder removes those rows and their   grid run record
                  strap and no stack.                                   1,266 tap cells. No logic fits on them.
+G8     medium    The register file's region held its flops and two     The D pins of every register-file flop join the       top global route run record (no edge
+                 muxes, but not the next-state logic of its flops,     fan-in that the region holds (7,795 cells, 7,137      over the adjusted capacity)
+                 which synthesis names by number. The snapshot's       before).
+                 capture and hold muxes and the settings' write muxes
+                 stood outside, so each bit crossed the region's edge
+                 twice beside the first line-store SRAM, where only
+                 M6 runs east. Global routing ended over the adjusted
+                 capacity there.
+G9     medium    Every wire between the crossing square and an engine  Both mouths are kept clear like the square, from the  top global route run record
+                 turns into the spine within 5.4 um of the square,     engines' pin positions, and the whole design is
+                 where the engines' nearest pins stand. Cells placed   routed again after the repair.
+                 there took the turns' tracks, and with one mouth
+                 kept clear the other filled. After the timing repair
+                 the incremental update left a few edges over
+                 capacity that the first route did not have.
+G10    medium    Sign-off holds every clk_core register on a port      The step walks from the scan ports too, keeps to      sign-off ``clocks`` of the top
+                 path within 45 ps of the mean arrival, the scan       clk_core registers and stops at macros (173
+                 chains' first and last flops included. The flow's     registers, as sign-off counts).
+                 port clock step held only the stream ports'
+                 registers, and a chain that ended on an early leaf
+                 missed by 14 ps.
 M1     low       Six mutants survive the bench (top 7, 11, 24, 94;     None found: no legal stimulus shows them at the       mutant proof run record; open
                  engine 99, 104). Each is argued invisible at the      ports, and no proof closed. Top 20 and top 91 are     weakness
                  ports, but not proved.                                proved equal by k-induction (``make formal``).
@@ -128,7 +150,7 @@ E1     medium    Change 1 with one halving mux at the map's queue      The mux s
                  entry: its 16 nets fan out to the entries of four     registered addend, and the stage pays one mux out     ``make stage-margin`` on its
                  queues on the routed top, and the change leaves the   of its margin.                                        databases
                  score-update stage, whose margin was kept for it.
-E2     medium    Change 1 as a copy of the patched synthesis's         A hand edit of 76 cells, proved equal to the          ``make eco-count``; sign-off
+E2     medium    Change 1 as a copy of the patched synthesis's         A hand edit of 88 cells, proved equal to the          ``make eco-count``; sign-off
                  cones: the new addend changes every adder and lane    patched synthesis.                                    ``equiv`` of ``tld_eco1``
                  mux behind it, 6,926 cells against the top's 400.
 E3     low       Change 2 makes a 2x2 plateau a single peak, so the    None for the base revision. The specification notes   specification, late changes
@@ -137,4 +159,12 @@ E3     low       Change 2 makes a 2x2 plateau a single peak, so the    None for 
 E4     low       The bench takes at most twelve runs, and the base     Each change's case is played inside an existing run   bench ``duplicates_glints`` (eco1),
                  list has twelve, so a change's directed case can't    (and alone with ``+test=``).                          ``scenes`` (eco2)
                  be a run of its own in sign-off.
+E5     medium    In the new base layout 26 of the 64 addend nets       The buffer stays on the register for its scan input,  ``make scan-shift`` on eco1
+                 reach their logic loads through a buffer that also    and its logic loads move in its place. An inverter
+                 drives the next flop's scan input. Moving the buffer  on that way stops the edit.
+                 to the new mux would put the mux into the scan path.
+E6     medium    On the new base the old decode (a NAND2 driving all   Each select is one gate from one class register and   ``make stage-margin`` on eco1,
+                 16 muxes of a bank at a 165 ps slew) left the         two from the other, with a pair of selects for each   sign-off of ``tld_eco1``
+                 score-update stage at -76.6 ps, because bank 2's      half of the mux (88 cells).
+                 addend already had only 210.9 ps.
 =====  ========  ====================================================  ====================================================  =====================================

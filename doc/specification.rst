@@ -564,6 +564,15 @@ the north edge, west to east in the order of the port table of the interface des
 which is also the pin order of the stream switch beside the block. Top signals route on M2 to
 M7 and may cross the engines on M7.
 
+The register file stands in the strip between the west edge and the line store, together with
+the configuration load mux, the AHB read mux and the next-state logic of its flops, so that
+only its own inputs and outputs leave the strip. Where the central channel crosses the spine,
+every column, candidate and configuration wire turns, so that square and the 5.4 um of spine
+on each side of it, up to the engines' nearest pins, are kept free of cells. Global routing
+keeps 25% of M2 and M3 for the cells' pin access and 10% of M4 to M7 for the vias of lower
+routes. After the timing repair on the global routes the whole design is routed again, and
+detailed routing starts from a global route with no edge over that capacity.
+
 Clock, power and scan
 =====================
 
@@ -709,8 +718,10 @@ the fan-in cones of the four changed comparison flags are copied from that synth
 routed engine down to its registers (84 cells), and the 64 cells of the old comparators are
 swept. For change 1 the cones of the four banks' write words would have taken 6,926 cells,
 because the new addend changes the function of every adder and lane mux behind it, so the edit
-is written by hand: a decode and 16 two-input muxes in each bank on the registered addend (76
-cells in all). New cells
-are placed in free sites beside the cells they join, with every other cell locked, and only the
-touched nets are routed again. Neither change adds a flop, so clock tree and scan chains are
-those of the base revision.
+is written by hand: a decode and 16 two-input muxes in each bank on the registered addend (88
+cells in all). Each of the two selects is one gate from one class register and two from the
+other, and each half of the mux has its own pair. Where a buffer on an addend net also drives a
+scan input, the buffer stays for the scan input and only its logic loads move to the mux. New
+cells are placed in free sites beside the cells they join, with every other cell locked, and
+only the touched nets are routed again. Neither change adds a flop, so clock tree and scan
+chains are those of the base revision.
