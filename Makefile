@@ -131,11 +131,13 @@ ci:
 # Whole sign-off
 # Both levels are rebuilt to GDS from the sources, the engine first because the
 # top reads its views, and the late changes follow on the frozen databases.
-# The command then judges each level of each revision, and the project's own
-# scripts run on the final databases, in four lanes side by side: the base,
-# each revision, and the checks that read no layout. A top waits for its
-# engine's run, whose report gives it the engine's power. The hand-off
-# collects all three revisions at the end. Every step runs, as in ci.
+# The command then judges each level of each revision, the two engines side by
+# side and the tops one at a time, since a top's run takes about 25 GB and two
+# of them were killed for memory. A top waits for its engine's run, whose
+# report gives it the engine's power. The project's own scripts on a revision
+# start once its top is judged, beside the next top's run, and the checks that
+# read no layout run from the start. The hand-off collects all three revisions
+# at the end. Every step runs, as in ci.
 FINAL_CHECKS = ENGINE_CHECK_DB=$(ENGINE_RESULTS)/6_final.odb TOP_CHECK_DB=$(TOP_RESULTS)/6_final.odb
 SIGNOFF_LOGS = $(BUILD)/signoff_logs
 
@@ -153,13 +155,23 @@ signoff:
 	        echo "FAIL $$name ($$(($$(date +%s) - start)) s, $(SIGNOFF_LOGS)/$$name.log)"; \
 	    fi; \
 	}; \
+	after() { \
+	    until test -f $(SIGNOFF_LOGS)/$$1.status; do sleep 20; done; \
+	}; \
 	run engine-build $(MAKE) --no-print-directory final-engine engine-final-views; \
 	run top-build $(MAKE) --no-print-directory final-top; \
 	run eco-build $(MAKE) --no-print-directory eco; \
 	run eco-count $(MAKE) --no-print-directory eco-count; \
 	{ \
+	    run eco2-engine-signoff signoff run signoff/scale_engine_eco2.toml --record & \
 	    run engine-signoff signoff run signoff/scale_engine.toml --record; \
+	    wait; \
 	    run top-signoff signoff run signoff/tld.toml --record; \
+	    run eco1-top-signoff signoff run signoff/tld_eco1.toml --record; \
+	    run eco2-top-signoff signoff run signoff/tld_eco2.toml --record; \
+	} & \
+	{ \
+	    after top-signoff; \
 	    run flat-timing $(MAKE) --no-print-directory flat-timing; \
 	    run clock-report $(MAKE) --no-print-directory clock-report; \
 	    run scan-shift $(MAKE) --no-print-directory $(FINAL_CHECKS) scan-shift; \
@@ -167,17 +179,15 @@ signoff:
 	    run stage-margin $(MAKE) --no-print-directory stage-margin; \
 	} & \
 	{ \
-	    run eco2-engine-signoff signoff run signoff/scale_engine_eco2.toml --record; \
-	    run eco2-top-signoff signoff run signoff/tld_eco2.toml --record; \
+	    after eco1-top-signoff; \
 	    for check in flat-timing stage-margin scan-shift; do \
-	        run eco2-$$check $(MAKE) --no-print-directory $(ECO2_CHECK_SET) $$check; \
+	        run eco1-$$check $(MAKE) --no-print-directory $(ECO1_CHECK_SET) $$check; \
 	    done; \
 	} & \
 	{ \
-	    until test -f $(SIGNOFF_LOGS)/engine-signoff.status; do sleep 20; done; \
-	    run eco1-top-signoff signoff run signoff/tld_eco1.toml --record; \
+	    after eco2-top-signoff; \
 	    for check in flat-timing stage-margin scan-shift; do \
-	        run eco1-$$check $(MAKE) --no-print-directory $(ECO1_CHECK_SET) $$check; \
+	        run eco2-$$check $(MAKE) --no-print-directory $(ECO2_CHECK_SET) $$check; \
 	    done; \
 	} & \
 	{ \
