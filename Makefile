@@ -135,9 +135,10 @@ ci:
 # side and the tops one at a time, since a top's run takes about 25 GB and two
 # of them were killed for memory. A top waits for its engine's run, whose
 # report gives it the engine's power. The project's own scripts on a revision
-# start once its top is judged, beside the next top's run, and the checks that
-# read no layout run from the start. The hand-off collects all three revisions
-# at the end. Every step runs, as in ci.
+# start once its top is judged, beside the next top's run. The checks that read
+# no layout run before the judging starts, because a proof timed out beside
+# the engines' runs. The hand-off collects all three revisions at the end.
+# Every step runs, as in ci.
 FINAL_CHECKS = ENGINE_CHECK_DB=$(ENGINE_RESULTS)/6_final.odb TOP_CHECK_DB=$(TOP_RESULTS)/6_final.odb
 SIGNOFF_LOGS = $(BUILD)/signoff_logs
 
@@ -162,6 +163,10 @@ signoff:
 	run top-build $(MAKE) --no-print-directory final-top; \
 	run eco-build $(MAKE) --no-print-directory eco; \
 	run eco-count $(MAKE) --no-print-directory eco-count; \
+	run floorplan-measure $(MAKE) --no-print-directory floorplan-measure; \
+	run xcheck $(MAKE) --no-print-directory xcheck; \
+	run formal $(MAKE) --no-print-directory formal; \
+	run slvt $(PYTHON) checks/slvt_share.py --engine $(ENGINE_RESULTS)/6_final.def --top $(TOP_RESULTS)/6_final.def; \
 	{ \
 	    run eco2-engine-signoff signoff run signoff/scale_engine_eco2.toml --record & \
 	    run engine-signoff signoff run signoff/scale_engine.toml --record; \
@@ -189,12 +194,6 @@ signoff:
 	    for check in flat-timing stage-margin scan-shift; do \
 	        run eco2-$$check $(MAKE) --no-print-directory $(ECO2_CHECK_SET) $$check; \
 	    done; \
-	} & \
-	{ \
-	    run floorplan-measure $(MAKE) --no-print-directory floorplan-measure; \
-	    run xcheck $(MAKE) --no-print-directory xcheck; \
-	    run formal $(MAKE) --no-print-directory formal; \
-	    run slvt $(PYTHON) checks/slvt_share.py --engine $(ENGINE_RESULTS)/6_final.def --top $(TOP_RESULTS)/6_final.def; \
 	} & \
 	wait; \
 	run handoff $(MAKE) --no-print-directory handoff; \
