@@ -71,9 +71,9 @@ proc eco::move_load {name pin net_name} {
 }
 
 # Logic loads of a net move to another: every input but scan inputs and the
-# new cells. A buffer that also feeds a scan input stays where it is for that
-# input, and its own logic loads move in its place; an inverter that feeds one
-# stops the edit.
+# new cells. A buffer that leads to a scan input, directly or through further
+# buffers, stays where it is for that input, and its own logic loads move in
+# its place; an inverter on such a way stops the edit.
 proc eco::move_logic_loads {net net_name} {
     if {![eco::move_loads_below $net $net_name]} {
         utl::error FLW 968 "ECO: net [$net getName] has no logic load to move"
@@ -85,6 +85,11 @@ proc eco::feeds_scan {inst} {
         if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
         foreach load [[$output getNet] getITerms] {
             if {[[$load getMTerm] getName] eq "SI"} {
+                return [$output getNet]
+            }
+            set next [$load getInst]
+            if {[$load isInputSignal] && [regexp {^(BUF|INV|HB)} [[$next getMaster] getName]] \
+                && [eco::feeds_scan $next] ne ""} {
                 return [$output getNet]
             }
         }
