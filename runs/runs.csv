@@ -58,3 +58,9 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,note
 131,tld,eco2 top timing checks only,83.4,0,9.2,,,,,"base top with the eco2 engine views; slack, clocks, electrical, levels, parasitics, corners pass"
 133,all,make signoff from a clean clone,,0,,52,0,,,"25 steps pass; five whole sign-offs SIGNOFF PASS (base engine and top, eco2 engine, eco1 top, eco2 top); 258 min"
 134,all,signoff --release on five configurations,,0,,,0,,,"all SIGNOFF PASS with lock and record; release 1.0 = commit 4addf1f"
+135,tld,register file's next-state logic held with it,74.5,,,39,,,,"global route only; first route 35 tracks, whole route again 24"
+135,tld,both spine mouths kept clear as well,67.9,,10.0,13,,,,"global route only; first route 0 tracks, whole route again 0"
+135,tld,whole global route after repair in the flow,47.0,0,9.8,0,0,,,"after the port clock change; detailed route 0 markers, flow setup +89.4 ps and hold +8.6 ps after routing"
+136,tld,eco1 with the old decode on the new base,-76.6,,,,,,,"score update stage at the flow's parasitics; 128 paths below 60 ps"
+136,tld,eco1 with the new decode,68.0,0,,0,0,,,"88 cells; score update stage at the flow's parasitics, 0 paths below 60 ps"
+137,all,make signoff from a clean clone of b412671,21.7,0,7.0,0,0,,,"21 steps pass, 4 fail (flat timing FF hold -0.80/-0.85/-0.16 ps on one port path in the three revisions; eco1 scan chain 5 cut); five whole sign-offs SIGNOFF PASS; top setup +105.6 ps, hold +7.0 ps; 155 min"
