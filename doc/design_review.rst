@@ -159,10 +159,13 @@ E3     low       Change 2 makes a 2x2 plateau a single peak, so the    None for 
 E4     low       The bench takes at most twelve runs, and the base     Each change's case is played inside an existing run   bench ``duplicates_glints`` (eco1),
                  list has twelve, so a change's directed case can't    (and alone with ``+test=``).                          ``scenes`` (eco2)
                  be a run of its own in sign-off.
-E5     medium    In the new base layout 26 of the 64 addend nets       The buffer stays on the register for its scan input,  ``make scan-shift`` on eco1
-                 reach their logic loads through a buffer that also    and its logic loads move in its place. An inverter
-                 drives the next flop's scan input. Moving the buffer  on that way stops the edit.
-                 to the new mux would put the mux into the scan path.
+E5     medium    In the new base layout 27 of the 64 addend nets       A buffer that reaches a scan input, directly or       ``make scan-shift`` on eco1 (run
+                 reach their logic loads through a buffer that also    through further buffers, stays on the register, and   records 137 and 138)
+                 leads to the next flop's scan input, in one case      its logic loads move in its place. An inverter on
+                 through a second buffer. Moving the buffer to the     that way stops the edit.
+                 new mux would put the mux into the scan path, and a
+                 first edit that looked one buffer deep cut chain 5
+                 after 1,697 flops.
 E6     medium    On the new base the old decode (a NAND2 driving all   Each select is one gate from one class register and   ``make stage-margin`` on eco1,
                  16 muxes of a bank at a 165 ps slew) left the         two from the other, with a pair of selects for each   sign-off of ``tld_eco1``
                  score-update stage at -76.6 ps, because bank 2's      half of the mux (88 cells).

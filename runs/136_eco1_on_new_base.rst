@@ -44,4 +44,4 @@ The final decode in each bank is two inverters, and for each half of the mux an 
 amber select and an OR2x4 for the other one, each one gate from one class register and two from
 the other: 22 cells a bank, 88 in all (limit 400). The decode and the 15 AO22 muxes are SLVT. On
 the final base of run 135 the stage keeps +149.5 ps in the base and +99.8 ps with the change, at
-the flow's parasitics. Sign-off's figures are in run 137.
+the flow's parasitics. Sign-off's figures are in runs 137 and 138.
