@@ -12,6 +12,7 @@ estimate_parasitics -placement
 # hold to repair over the level
 source [file join [file dirname [info script]] sram_clock_tap.tcl]
 source [file join [file dirname [info script]] tld_port_clock.tcl]
+source [file join [file dirname [info script]] tld_engine_clock.tcl]
 
 # Chains by clock leaf, before hold repair sees their links
 source [file join [file dirname [info script]] scan_reorder.tcl]
@@ -38,7 +39,8 @@ estimate_parasitics -placement
 
 # Engine clock pins against the top's registers
 # Each engine's model carries its own insertion delay, so its pin should lead
-# the top's registers by about that much.
+# the top's registers by about the engine's mean register latency. The lead
+# read here, on the placement estimate, runs higher than on the routed design.
 set top_registers [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" {u_line_store.* u_map.* u_merge.* spine_*}] -filter "name == CLK"]
 foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
     set arrivals [lmap pin $top_registers {get_property $pin $property}]

@@ -91,6 +91,13 @@ export CTS_ARGS = -max_skew 40
 export PORT_CLOCK_WINDOW = 20
 export PORT_CLOCK_ROUNDS = 3
 export PORT_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+# The engines' clock pins get a delay after the tree: the tree builder
+# balances them by their models' latest registers, and in flat timing (run
+# 137) the engines' registers were clocked 28.0 to 29.8 ps ahead of the top's
+# at SS and 15.4 to 17.5 ps at FF. Target at the slow corner (ps); one
+# BUFx4_ASAP7_75t_L adds about 30 ps there and 15 ps at the fast corner.
+export ENGINE_CLOCK_DELAY = 29
+export ENGINE_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/tld_post_cts.tcl
 
