@@ -143,6 +143,13 @@ G10    medium    Sign-off holds every clk_core register on a port      The step 
                  port clock step held only the stream ports'
                  registers, and a chain that ended on an early leaf
                  missed by 14 ps.
+G11    medium    The tree builder balances each engine clock pin by    A buffer at each engine clock pin after the tree,     flat timing and clock report of
+                 its view's latency at zero slew, that of the          ahead of the hold repair (29 ps aimed at SS on the    the base (``make flat-timing``,
+                 engine's latest registers. The engines' registers     placement estimate, 20 ps once routed). The engines   ``make clock-report``)
+                 came out 28 to 30 ps ahead of the top's at SS, and    now lead by 12 to 15 ps at SS, and the path keeps
+                 in flat timing a port path that counts from the       5.6 ps of hold at FF.
+                 mean arrival over both levels missed hold at FF by
+                 0.8 ps.
 M1     low       Six mutants survive the bench (top 7, 11, 24, 94;     None found: no legal stimulus shows them at the       mutant proof run record; open
                  engine 99, 104). Each is argued invisible at the      ports, and no proof closed. Top 20 and top 91 are     weakness
                  ports, but not proved.                                proved equal by k-induction (``make formal``).

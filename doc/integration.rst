@@ -131,8 +131,10 @@ phase between them is required.
 ``clk_core`` enters at its pin in the raw tap group, beside the raw tap's unpacker and the lamp
 stream's output registers, and ``hclk`` at its pin in the register group. The top's
 ``clk_core`` tree reaches the top's flops, the 14 top SRAMs and the four engine clock pins. Each
-engine pin is reached early by that engine's own insertion delay, so flops in both levels see
-the same arrival. The ``hclk`` tree covers the register file only. The trees are built with a
+engine pin is reached early by about the mean latency of the engine's registers, so flops in
+both levels see nearly the same arrival. A buffer at each engine pin, added after the tree,
+makes up for the tree builder, which balances a block's pin by the latency of its latest
+registers. The ``hclk`` tree covers the register file only. The trees are built with a
 skew bound of 40 ps at the top and 30 ps in the engine.
 
 ========================================  ================================  =====
@@ -148,7 +150,10 @@ port register skew, engine                7.2 ps                            137
 
 The timing views carry the latency from the clock pin to the registers and no source latency.
 The chip's tree must therefore treat the block's ``clk_core`` pin as a sink whose insertion
-delay is in its view and reach it early by that delay, as the top does with its engines. The
+delay is in its view and reach it early by that delay, as the top does with its engines. Note
+that the view's ``max_clock_tree_path`` is the latency of the latest registers, about 25 ps
+above the mean at SS, so a tree that balances by it clocks the block's registers early by that
+much. The
 stream budgets are taken against the clock at the block's port registers, so the stream
 switch's flops must be clocked in step with them.
 

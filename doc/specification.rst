@@ -577,8 +577,12 @@ Clock, power and scan
 =====================
 
 The top's ``clk_core`` tree starts at the north-edge pin and reaches the top's flops, the 14
-top SRAMs and the four engine clock pins. Each engine pin is reached early by that engine's own
-insertion delay, so flops in both levels see the same arrival. SRAM clock pins hang on the
+top SRAMs and the four engine clock pins. Each engine pin should be reached early by the mean
+latency of that engine's registers (231.9 ps at SS), so that flops in both levels see the same
+arrival. The tree builder balances the pin by the view's latency at zero input slew instead,
+which is that of the engine's latest registers (about 249 ps), and so reaches the pin early. Each
+engine pin therefore gets a buffer of its own after the tree, which brings the engines' mean
+within 15 ps of the top's at SS and 8 ps at FF (run records 139 and 140). SRAM clock pins hang on the
 register tree, not on a separate macro tree. The plan tapped them about 50 ps ahead of the
 flops around them to cover the macros' 50 ps input hold, but the SRAM views are typical-only:
 their 218 ps clock-to-output stays fixed while the register tree's latency nearly doubles at
