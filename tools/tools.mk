@@ -12,6 +12,9 @@ TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --v
 # Layout
 PNR_EXE ?= $(shell command -v laypnr)
 
+# Estimates from the extraction rules, read by the top's repair on global routes
+export ESTIMATE_RULES_TCL = $(abspath tools/estimate_rules.tcl)
+
 # Warnings of laypnr's timer that an SDC query or command named nothing, beyond
 # OpenSTA's own, which the placement check also fails on
 export SDC_EMPTY_WARNINGS = STA-0355 STA-3486 STA-9730
