@@ -10,7 +10,8 @@ TOP_ROUTED_PICTURE = $(TOP_BUILD)/routed.png
 # The stages run as one chain from placement, so a changed hook of a later
 # stage reruns the top from there
 $(TOP_RESULTS)/3_place.odb: $(addprefix $(FLOW_ROOT)/flow/scripts/,tld_pre_cts.tcl tld_post_cts.tcl \
-    tld_port_clock.tcl tld_engine_clock.tcl tld_post_grt.tcl tld_final_rc.tcl tld_fastroute.tcl)
+    tld_port_clock.tcl tld_engine_clock.tcl tld_post_grt.tcl tld_final_rc.tcl tld_fastroute.tcl) \
+    $(ESTIMATE_RULES_TCL)
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 	$(PNR_CHECK)

@@ -6,6 +6,13 @@
 # between the map's bank columns and overfilled them (148% at the east pair),
 # so that step is skipped and only setup and hold are repaired here.
 
+# Estimates that match extraction, where the router offers them, so that
+# repair does not pad paths from the macros against a clock that reads late
+if {[info exists ::env(ESTIMATE_RULES_TCL)]} {
+    source $::env(ESTIMATE_RULES_TCL)
+    estimate_parasitics -global_routing
+}
+
 global_route -start_incremental
 repair_timing_helper
 detailed_placement
