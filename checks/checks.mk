@@ -194,11 +194,11 @@ floorplan-measure:
 	    --interface $(FLOW_ROOT)/doc/interface.rst --summary $(FLOORPLAN_MEASURE)/summary.txt
 
 # Map bank SRAM slots, proved on the bank's own RTL, and the mutants proved equal to the RTL
-# The map bank's proof and cover task must end in PASS. Each mutant proof must end in PASS,
-# and its visible task, a mutant of the same signal that the ports do show, in FAIL. A task
-# that times out, errors or does not run fails the target.
+# The map bank's proof and cover task must end in PASS. Every task of a mutant proof must end
+# in PASS, except its visible task, a mutant of the same signal that the ports do show, which
+# must end in FAIL. A task that times out, errors or does not run fails the target.
 FORMAL_BUILD = $(CHECKS_BUILD)/formal
-FORMAL_MUTANT_PROOFS = config_data_load spine_frame_start
+FORMAL_MUTANT_PROOFS = config_data_load spine_frame_start row_start center_column_load dog_row_advance
 
 .PHONY: formal
 formal:
@@ -216,12 +216,14 @@ formal:
 	for proof in $(FORMAL_MUTANT_PROOFS); do \
 	    (cd $(FLOW_ROOT)/checks/formal && sby -f -j 4 --prefix $(FORMAL_BUILD)/$$proof $$proof.sby \
 	        > $(FORMAL_BUILD)/$$proof.log 2>&1); \
-	    for task in prove visible; do \
+	    tasks=$$(sed -n '/^\[tasks\]/,/^\[/{/^[a-z]/p}' $(FLOW_ROOT)/checks/formal/$$proof.sby); \
+	    echo $$tasks | grep -qw visible || { echo "$$proof: no visible task"; status=1; }; \
+	    for task in $$tasks; do \
 	        result=$$(cut -d ' ' -f 1 $(FORMAL_BUILD)/$${proof}_$$task/status 2>/dev/null); \
 	        echo "$$proof $$task: $${result:-did not run}"; \
+	        if [ $$task = visible ]; then expected=FAIL; else expected=PASS; fi; \
+	        test "$$result" = $$expected || status=1; \
 	    done; \
-	    test "$$(cut -d ' ' -f 1 $(FORMAL_BUILD)/$${proof}_prove/status 2>/dev/null)" = PASS || status=1; \
-	    test "$$(cut -d ' ' -f 1 $(FORMAL_BUILD)/$${proof}_visible/status 2>/dev/null)" = FAIL || status=1; \
 	done; \
 	test $$status -eq 0 || echo "see the logs in $(FORMAL_BUILD)"; \
 	exit $$status
