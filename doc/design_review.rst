@@ -150,9 +150,10 @@ G11    medium    The tree builder balances each engine clock pin by    A buffer 
                  in flat timing a port path that counts from the       5.6 ps of hold at FF.
                  mean arrival over both levels missed hold at FF by
                  0.8 ps.
-M1     low       Six mutants survive the bench (top 7, 11, 24, 94;     None found: no legal stimulus shows them at the       mutant proof run record; open
-                 engine 99, 104). Each is argued invisible at the      ports, and no proof closed. Top 20 and top 91 are     weakness
-                 ports, but not proved.                                proved equal by k-induction (``make formal``).
+M1     low       Six mutants survive the bench (top 7, 11, 24, 94;     No legal stimulus shows them at the ports. Engine     mutant proof run records;
+                 engine 99, 104). Each is argued invisible at the      99 and 104 and top 11 are now proved equal, as top    ``make formal``; top 7, 24 and 94
+                 ports, but not proved.                                20 and 91 were (``make formal``). Top 7, 24 and 94    open weakness
+                                                                       stay unproved.
 E1     medium    Change 1 with one halving mux at the map's queue      The mux sits in cycle 3 of each bank on the           change 1's sign-off (``tld_eco1``),
                  entry: its 16 nets fan out to the entries of four     registered addend, and the stage pays one mux out     ``make stage-margin`` on its
                  queues on the routed top, and the change leaves the   of its margin.                                        databases

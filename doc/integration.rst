@@ -319,8 +319,8 @@ keep +90.2 ps of setup slack at SS in the engine's local maximum (+154.9 ps in t
 Known limits
 ============
 
-* Six mutants survive the testbench and are neither caught nor proved equal (run 125, and the
-  design review, row M1).
+* Three mutants survive the testbench and are neither caught nor proved equal (top 7, 24 and
+  94, run 141, and the design review, row M1).
 * The SRAM views are typical only. Their 218 ps clock-to-output stays fixed at every corner,
   and they get a derate of 10% instead of 5%, so every path that starts or ends at an SRAM is
   an estimate at SS and FF.
@@ -329,9 +329,6 @@ Known limits
   layout, since the kit's SRAM macros have none. Sign-off's antenna check does not apply at
   either level (run 137).
 * Power and IR drop rest on the assumed macro powers, so they are estimates.
-* Flat timing misses hold at FF by 0.80 ps in the base and 0.16 ps in eco2 on one input path
-  (eco1 passes by 0.13 ps), against a reference that the engines' early flops pull ahead
-  (section Port budgets and timing views).
 * The four-state reset check is not run on the revisions, since neither edit touches a reset
   or a register.
 * The hand-off constraints read the sign-off command's procedures for the port registers' mean

@@ -60,4 +60,4 @@ registers and the line store's row registers. Why those paths lose more hold on 
 routes than once extracted was not read further, and the count is not fixed here.
 
 Not run in this checkout: the eco revisions' sign-off and scripts, and the scan shift, which
-the clean ``make signoff`` of run 140 runs on every revision.
+the clean ``make signoff`` of run 142 runs on every revision.
