@@ -146,9 +146,9 @@ G10    medium    Sign-off holds every clk_core register on a port      The step 
 G11    medium    The tree builder balances each engine clock pin by    A buffer at each engine clock pin after the tree,     flat timing and clock report of
                  its view's latency at zero slew, that of the          ahead of the hold repair (29 ps aimed at SS on the    the base (``make flat-timing``,
                  engine's latest registers. The engines' registers     placement estimate, 20 ps once routed). The engines   ``make clock-report``)
-                 came out 28 to 30 ps ahead of the top's at SS, and    now lead by 12 to 15 ps at SS, and the path keeps
-                 in flat timing a port path that counts from the       5.6 ps of hold at FF.
-                 mean arrival over both levels missed hold at FF by
+                 came out 28 to 30 ps ahead of the top's at SS, and    now lead by 14.5 to 17 ps at SS. The worst flat
+                 in flat timing a port path that counts from the       port path keeps 1.15 ps of hold at FF, a thin
+                 mean arrival over both levels missed hold at FF by    margin listed in the README.
                  0.8 ps.
 M1     low       Six mutants survive the bench (top 7, 11, 24, 94;     No legal stimulus shows them at the ports. Engine     mutant proof run records;
                  engine 99, 104). Each is argued invisible at the      99 and 104 and top 11 are now proved equal, as top    ``make formal``; top 7, 24 and 94

@@ -74,7 +74,7 @@ lamp stream              131   309.9 to 341.1  ``lamp_tdata``, ``lamp_tvalid``, 
 The raw tap group ends at the west edge of the central channel (210.6 um), where the column
 leaves the north band, and the register group ends 1 um west of it. The lamp stream is centred
 over the map. The late changes keep the pins, their order and the outline, and the eco2 top
-is the base layout (run 137).
+is the base layout (run 142).
 
 The stream switch must abut the block with its pins facing these, in the same order. The
 stream budgets of 320 ps outside the block in each direction rest on that abutment.
@@ -90,7 +90,7 @@ The block is fed from flip-chip bumps, each rail every 50 um in both directions,
 25 um and VSS from 50 um of the block's origin. Sign-off feeds each bump at the points of its
 net's M9 straps that lie under a 16 um pad, on the pad's centre line and 8 um either side of
 it. On this outline that gives 72 VDD bumps with 648 feed points and 64 VSS bumps with 598
-feed points, the set with which run 137 measured the drop. The chip's bump map must put each
+feed points, the set with which run 142 measured the drop. The chip's bump map must put each
 rail's bumps at these places, or the drop must be analysed again.
 
 The top keeps its supply metal on M8 and M9. M9 carries vertical straps of 1.2 um, VDD and
@@ -108,12 +108,12 @@ The static IR-drop limit of 3% per rail is shared out between the levels, since 
 =================  ================  ============  ============  =====
 level              share of the 3%   VDD           VSS           run
 =================  ================  ============  ============  =====
-``scale_engine``   1%                0.39%         0.48%         137
-``tld``            2% (14 mV)        1.78%         1.61%         137
-both, added        3%                2.17%         2.09%         137
+``scale_engine``   1%                0.39%         0.48%         142
+``tld``            2% (14 mV)        1.78%         1.61%         142
+both, added        3%                2.17%         2.09%         142
 =================  ================  ============  ============  =====
 
-On the sustained workload the top takes 282.4 mW and each engine 38.5 mW (run 137). The
+On the sustained workload the top takes 282.3 mW and each engine 38.5 mW (run 142). The
 analysis assumes 5 mW per 256x256, 4 mW per 2048x39 and 3 mW per 256x128 macro, so the power
 and drop figures are estimates.
 
@@ -140,12 +140,13 @@ skew bound of 40 ps at the top and 30 ps in the engine.
 ========================================  ================================  =====
 figure, SS, routed                        value                             run
 ========================================  ================================  =====
-register pins in the flat clock report    32,175                            137
-insertion delay, flat                     491.0 to 575.6 ps (mean 529.8)    137
-skew, flat                                84.6 ps                           137
-engines' mean against the top's           28.0 to 29.8 ps ahead             137
-port register skew, top (limit 45.45)     24.3 ps, 0 of 173 over            137
-port register skew, engine                7.2 ps                            137
+register pins in the flat clock report    32,175                            142
+insertion delay, flat                     490.8 to 574.0 ps (mean 538.6)    142
+skew, flat                                83.2 ps                           142
+engines' mean against the top's           14.5 to 17.0 ps ahead             142
+engine clock pins, flat                   311.0 to 313.5 ps                 142
+port register skew, top (limit 45.45)     23.1 ps, 0 of 173 over            142
+port register skew, engine                7.2 ps                            142
 ========================================  ================================  =====
 
 The timing views carry the latency from the clock pin to the registers and no source latency.
@@ -225,19 +226,20 @@ budgets.
 ===========================  ================  ================  =====
 figure                       ``scale_engine``  ``tld``           run
 ===========================  ================  ================  =====
-setup, func, SS              +21.7 ps          +105.6 ps         137
-hold, func, SS               +25.2 ps          +7.0 ps           137
-hold, func, FF               +9.1 ps           +9.5 ps           137
-setup, shift, SS             +6,242 ps         +5,561 ps         137
+setup, func, SS              +21.7 ps          +70.8 ps          142
+hold, func, SS               +25.2 ps          +19.3 ps          142
+hold, func, FF               +9.1 ps           +8.2 ps           142
+setup, shift, SS             +6,242 ps         +5,777 ps         142
 ===========================  ================  ================  =====
 
-Flat timing of both levels together gives +21.7 ps setup and +7.0 ps hold at SS in functional
-mode, and +5,579 ps setup and +7.0 ps hold at SS and +1.2 ps hold at FF in shift mode (run 137).
-At FF in functional mode it misses hold by 0.8 ps on one input, ``lamp_tready`` to the lamp
-FIFO's read pointer. The port delays of the flat session count from the mean arrival over the
-engines' registers as well, and the engines' flops are clocked ahead of the top's, so that
-reference lies earlier than in the top's own sign-off, which passes the path. The miss stays
-open until the engines' clock pins are reached at their views' insertion delay.
+Flat timing of both levels together gives +21.7 ps setup and +19.3 ps hold at SS in
+functional mode, +1.15 ps hold at FF in functional mode, and +5,785 ps setup, +19.3 ps hold at
+SS and +0.39 ps hold at FF in shift mode (run 142). The revisions give +0.80 ps (eco1) and
++1.57 ps (eco2) of hold at FF. Flat hold at FF thus keeps far less than each level's own
+sign-off (7.2 to 9.1 ps). The worst flat path is the port path ``lamp_tready`` to
+``u_map.u_lamps.out_valid``. Its input delay counts from a clock arrival of 282.6 ps, and its
+flop is clocked at 332.6 ps, 28 ps after the mean of all register pins in the flat session
+(304.8 ps). Paths across the partition boundary keep +16.2 ps and more at FF.
 
 The timing views are written one session a corner, because with several corners loaded the
 fast view took the slow clock-to-output. Each session reads the routed database, the
@@ -246,7 +248,7 @@ flow's extracted parasitics. The engine's are its flow constraints, which carry 
 clock, derates and boundary budgets. The driving cells are left out because the model would
 add the clock port's driver to every arc. Source latency is set to zero before the model is
 written, so a view carries the latency to the registers only. The engine's views come from
-its routed database (run 137), and the top's are written over the engine views of their own
+its routed database (run 142), and the top's are written over the engine views of their own
 revision.
 
 Scan
@@ -255,7 +257,7 @@ Scan
 Each engine has four ``clk_core`` chains. The top has 16 ``clk_core`` chains on bits 15 to 0 of
 ``scan_in`` and ``scan_out`` and two ``hclk`` chains on bits 16 and 17. Top chain ``4e + c``
 enters chain ``c`` of engine ``e`` straight from its pin and then runs through a share of the
-top's ``clk_core`` flops. The 18 top chains hold 34,797 flops (run 137). At first synthesis the
+top's ``clk_core`` flops. The 18 top chains hold 34,797 flops (run 142). At first synthesis the
 ``clk_core`` chains held 2,010 to 2,012 flops each and the two ``hclk`` chains 1,312 (the
 design review, row D4). Chains never mix clocks and never end on a synchronizer's first
 stage, and the reset synchronizer flops are the only flops off the chains. In shift mode
@@ -267,12 +269,12 @@ Test patterns must take each chain's inversion from the netlist. The chains are 
 location after the first global placement and stitched again after the clock tree, leaf by
 leaf in the order of the tree and by location within a leaf, with their flops, ports and
 engine segments unchanged. Each chain keeps its first and last flop next to the scan ports
-(run 127). Scan shift then needs 76 hold cells in the engine and 291 at the top (run 137).
+(run 127). Scan shift then needs 76 hold cells in the engine and 278 at the top (run 142).
 
 The project's scan shift simulation traces each chain's length and inversion from the final
 netlists, shifts random patterns through every chain with ``scan_en`` high at 10 ns, and
 checks that each chain shifts out with the traced length and inversion. It passes on the
-engine's 4 chains and the top's 18 of every revision (runs 137 and 138).
+engine's 4 chains and the top's 18 of every revision (run 142).
 
 The three revisions
 ===================
@@ -282,7 +284,7 @@ revisions are kept apart in the hand-off (the specification, section Late change
 change adds a flop, so the clock tree and scan chains are those of the base revision.
 
 ========  ===============================  =============================  ==========================
-revision  change                           cells (run 137)                views that differ
+revision  change                           cells (run 142)                views that differ
 ========  ===============================  =============================  ==========================
 base      none                             none                           none
 eco1      amber candidates add half their  88 added at the top, none      top GDS, netlist, SPEF
@@ -306,28 +308,30 @@ and time the eco1 top over the eco2 engine views, which has not been done here.
 ==============================  ===================================  ==========
 revision and level              sign-off, as the README states it    run
 ==============================  ===================================  ==========
-base, engine and top            SIGNOFF PASS at both levels          137
-eco1, top                       SIGNOFF PASS (29 checks)             138
-eco2, engine                    SIGNOFF PASS (28 checks)             137
-eco2, top                       SIGNOFF PASS (29 checks)             137
+base, engine and top            SIGNOFF PASS at both levels          142
+eco1, top                       SIGNOFF PASS (29 checks)             142
+eco2, engine                    SIGNOFF PASS (28 checks)             142
+eco2, top                       SIGNOFF PASS (29 checks)             142
 ==============================  ===================================  ==========
 
 Setup and hold of every revision are within 1 ps of the base figures above. The changed stages
 keep +90.2 ps of setup slack at SS in the engine's local maximum (+154.9 ps in the base) and
-+106.1 ps in the top's score update (+144.1 ps in the base), from runs 137 and 138.
++81.9 ps in the top's score update (+102.0 ps in the base), from run 142.
 
 Known limits
 ============
 
 * Three mutants survive the testbench and are neither caught nor proved equal (top 7, 24 and
   94, run 141, and the design review, row M1).
+* Flat hold at FF keeps only 0.39 to 2.58 ps over the three revisions (run 142), on the port
+  path from ``lamp_tready`` to the lamp FIFO's ``out_valid``.
 * The SRAM views are typical only. Their 218 ps clock-to-output stays fixed at every corner,
   and they get a derate of 10% instead of 5%, so every path that starts or ends at an SRAM is
   an estimate at SS and FF.
 * LVS traces the GDS's metal and vias to the cells' pins, and at the top the engines are not
   checked inside (run 111). A device-level LVS is not characterised. The GDS holds no SRAM
   layout, since the kit's SRAM macros have none. Sign-off's antenna check does not apply at
-  either level (run 137).
+  either level (run 142).
 * Power and IR drop rest on the assumed macro powers, so they are estimates.
 * The four-state reset check is not run on the revisions, since neither edit touches a reset
   or a register.

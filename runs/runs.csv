@@ -68,3 +68,4 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,note
 139,tld,engine clock pins delayed after the tree,88.9,0,9.1,0,0,63049,9570.5,"SIGNOFF PASS, 30 checks (no record); engines 12.3 to 14.6 ps ahead of the top at SS (was 28.0 to 29.8); flat func FF hold +5.60 ps (was -0.80); hold cells 2,805 (was 2,309); score update +105.0 ps"
 140,tld,repair on global routes with estimates from the extraction rules,70.8,0,8.2,0,0,,,"sign-off slack, electrical and clocks only (pass); hold buffers of that repair 1,920 to 438; top hold cells 2,805 to 1,342; setup -18 ps; estimates behind the clock tree as well: dropped, engine clock buffer read 48 to 50 ps"
 141,both,mutant proofs,,,,,,,,"engine 99, engine 104 and top 11 proved equal (make formal, 234 s); top 7, 24 and 94 open"
+142,all,make signoff from a clean clone of ff65fa7,21.7,0,8.2,0,0,,,"25 steps pass; five whole sign-offs SIGNOFF PASS; top setup +70.8 ps, hold +8.2 ps (FF); flat func FF hold +1.15/+0.80/+1.57 ps in base/eco1/eco2; hold cells engine 668, top 1,342; score update +102.0 ps, local maximum +154.9 ps; 143 min"
