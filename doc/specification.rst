@@ -582,7 +582,7 @@ latency of that engine's registers (231.9 ps at SS), so that flops in both level
 arrival. The tree builder balances the pin by the view's latency at zero input slew instead,
 which is that of the engine's latest registers (about 249 ps), and so reaches the pin early. Each
 engine pin therefore gets a buffer of its own after the tree, which brings the engines' mean
-within 15 ps of the top's at SS and 8 ps at FF (run records 139 and 142). SRAM clock pins hang on the
+to 14.5 to 17.0 ps ahead of the top's at SS and 6.5 to 9.0 ps at FF (run record 142). SRAM clock pins hang on the
 register tree, not on a separate macro tree. The plan tapped them about 50 ps ahead of the
 flops around them to cover the macros' 50 ps input hold, but the SRAM views are typical-only:
 their 218 ps clock-to-output stays fixed while the register tree's latency nearly doubles at
