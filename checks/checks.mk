@@ -198,7 +198,7 @@ floorplan-measure:
 # in PASS, except its visible task, a mutant of the same signal that the ports do show, which
 # must end in FAIL. A task that times out, errors or does not run fails the target.
 FORMAL_BUILD = $(CHECKS_BUILD)/formal
-FORMAL_MUTANT_PROOFS = config_data_load spine_frame_start row_start center_column_load dog_row_advance
+FORMAL_MUTANT_PROOFS = config_data_load spine_frame_start row_start center_column_load dog_row_advance prune_threshold
 
 .PHONY: formal
 formal:
