@@ -1,0 +1,47 @@
+=======================================================
+143: release 2.0 and one more mutant survivor proved
+=======================================================
+
+Release 2.0
+===========
+
+After run 142 gave SIGNOFF PASS at every level of every revision with every project script
+passing, ``signoff run --release`` ran once on each of the five configurations, in the
+project's checkout on the databases that run 142 built from commit ff65fa7. A release runs
+every check, compares the lock with the locked limits and the main figures with
+``runs/signoff.csv``, and allows nothing open. ``signoff/pending`` was empty.
+
+========================  =============================  ====================
+configuration             verdict                        wall time
+========================  =============================  ====================
+``scale_engine``          SIGNOFF PASS, 29 checks        27 min (4 threads)
+``tld``                   SIGNOFF PASS, 30 checks        53 min (6 threads)
+``scale_engine_eco2``     SIGNOFF PASS, 30 checks        23 min (4 threads)
+``tld_eco1``              SIGNOFF PASS, 31 checks        47 min (6 threads)
+``tld_eco2``              SIGNOFF PASS, 31 checks        36 min (8 threads)
+========================  =============================  ====================
+
+Each run passed ``lock`` and ``record`` as well, so the figures of run 142 stand. The engine
+and the top ran side by side, then the eco2 engine beside the eco1 top, then the eco2 top
+alone. Release 2.0 is commit ff65fa7, the commit that run 142 built. Later commits change
+only documents, records and the formal proofs below, none of which the layouts read.
+
+Top 24 proved
+=============
+
+Top 24 gives a threshold of 1 instead of 0 when the prune score target is 0. The two
+thresholds differ only on a record with a score of 0, and a record with hits cannot hold one,
+because every candidate adds a response of at least 1. ``make formal`` now proves this in
+three tasks of ``prune_threshold`` (see the formal checks' description): the response rule on
+the engine's back end, the record rule on the whole map with its macros modelled as memories,
+and the mutant against the original threshold units through the record update under that
+rule. A threshold of 2 in the same harness fails at step 2. The tasks take about 15 s.
+
+``make formal`` passed every task in the project's checkout (every prove, rule, response,
+steps and link task PASS, every visible task FAIL) in 4 min 21 s, while a release run used 8
+cores beside it.
+
+Top 7 (a write to word 3 also opens bias entry 3) and top 94 (the unpacker's row count resets
+to 1) stay open. Both need the line store, the merge's markers and the engines' drain in one
+model, and they are listed as a weakness. Not run: the sign-off mutant check, since neither
+the RTL nor the testbench changed.
