@@ -151,9 +151,9 @@ G11    medium    The tree builder balances each engine clock pin by    A buffer 
                  mean arrival over both levels missed hold at FF by    margin listed in the README.
                  0.8 ps.
 M1     low       Six mutants survive the bench (top 7, 11, 24, 94;     No legal stimulus shows them at the ports. Engine     mutant proof run records;
-                 engine 99, 104). Each is argued invisible at the      99 and 104 and top 11 and 24 are now proved equal,    ``make formal``; top 7 and 94
-                 ports, but not proved.                                as top 20 and 91 were (``make formal``). Top 7 and    open weakness
-                                                                       94 stay unproved.
+                 engine 99, 104). Each is argued invisible at the      99 and 104 and top 11 are now proved equal, as top    ``make formal``; top 7, 24 and 94
+                 ports, but not proved.                                20 and 91 were (``make formal``). Top 24 is proved    open weakness
+                                                                       only in part, and top 7, 24 and 94 stay open.
 E1     medium    Change 1 with one halving mux at the map's queue      The mux sits in cycle 3 of each bank on the           change 1's sign-off (``tld_eco1``),
                  entry: its 16 nets fan out to the entries of four     registered addend, and the stage pays one mux out     ``make stage-margin`` on its
                  queues on the routed top, and the change leaves the   of its margin.                                        databases

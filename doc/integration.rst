@@ -321,8 +321,8 @@ keep +90.2 ps of setup slack at SS in the engine's local maximum (+154.9 ps in t
 Known limits
 ============
 
-* Two mutants survive the testbench and are neither caught nor proved equal (top 7 and 94,
-  run 143, and the design review, row M1).
+* Three mutants survive the testbench and are neither caught nor proved equal (top 7, 24 and
+  94, run 143, and the design review, row M1).
 * Flat hold at FF keeps only 0.39 to 2.58 ps over the three revisions (run 142), on the port
   path from ``lamp_tready`` to the lamp FIFO's ``out_valid``.
 * The SRAM views are typical only. Their 218 ps clock-to-output stays fixed at every corner,

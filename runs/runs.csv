@@ -69,4 +69,4 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,note
 140,tld,repair on global routes with estimates from the extraction rules,70.8,0,8.2,0,0,,,"sign-off slack, electrical and clocks only (pass); hold buffers of that repair 1,920 to 438; top hold cells 2,805 to 1,342; setup -18 ps; estimates behind the clock tree as well: dropped, engine clock buffer read 48 to 50 ps"
 141,both,mutant proofs,,,,,,,,"engine 99, engine 104 and top 11 proved equal (make formal, 234 s); top 7, 24 and 94 open"
 142,all,make signoff from a clean clone of ff65fa7,21.7,0,8.2,0,0,,,"25 steps pass; five whole sign-offs SIGNOFF PASS; top setup +70.8 ps, hold +8.2 ps (FF); flat func FF hold +1.15/+0.80/+1.57 ps in base/eco1/eco2; hold cells engine 668, top 1,342; score update +102.0 ps, local maximum +154.9 ps; 143 min"
-143,both,release 2.0 and the top 24 proof,70.8,0,8.2,0,0,,,"signoff --release on the five configurations of run 142 (commit ff65fa7): all SIGNOFF PASS with lock and record; top 24 proved equal (make formal, 4 min 21 s); top 7 and 94 open"
+143,both,release 2.0 and a partial top 24 proof,70.8,0,8.2,0,0,,,"signoff --release on the five configurations of run 142 (commit ff65fa7): all SIGNOFF PASS with lock and record; top 24 proved only for a threshold searched on the current target (make formal, 4 min 21 s); top 7, 24 and 94 open"
