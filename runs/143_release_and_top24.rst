@@ -45,6 +45,9 @@ survivor keeps the old search's result plus 1 until the next frame marker starts
 Whether a sweep can use a threshold in that window depends on when commits apply, which the
 harness leaves free, so top 24 stays open.
 
+The project's CI passed on a clean clone of commit f968067, which holds the new proof, with an
+empty ``HOME``: 12 steps passed in 19.1 minutes.
+
 ``make formal`` passed every task in the project's checkout (every prove, rule, response,
 steps and link task PASS, every visible task FAIL) in 4 min 21 s, while a release run used 8
 cores beside it.
