@@ -9,6 +9,11 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 BUILD := build
 
+# clk_core period (ps) for the constraints, exported to every step. The 1.2 GHz
+# grade's make sets 833 on its command line (flow/grade.mk).
+CLK_CORE_PERIOD = 909
+export CLK_CORE_PERIOD
+
 # RTL file lists, one path a line
 ENGINE_FILES := rtl/files_engine.f
 TOP_FILES := rtl/files_tld.f
@@ -51,7 +56,7 @@ tools-check:
 define synthesis
 $(1)/inputs.sha256: FORCE
 	@mkdir -p $(1)
-	@{ $$(SYNTH_VERSION); echo "$(2) $(5)"; sha256sum $(3) $$$$(sed -e 's/#.*//' $(3)) $(4) $$(SYNTH_FILES); } > $$@.new
+	@{ $$(SYNTH_VERSION); echo "$(2) $(5) clk_core_period $$(CLK_CORE_PERIOD)"; sha256sum $(3) $$$$(sed -e 's/#.*//' $(3)) $(4) $$(SYNTH_FILES); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(1)/$(2).v: $(1)/inputs.sha256
@@ -130,10 +135,11 @@ ci:
 
 # Whole sign-off
 # Both levels are rebuilt to GDS from the sources, the engine first because the
-# top reads its views, and the late changes follow on the frozen databases.
-# The command then judges each level of each revision, the two engines side by
-# side and the tops one at a time, since a top's run takes about 25 GB and two
-# of them were killed for memory. A top waits for its engine's run, whose
+# top reads its views, and the late changes follow on the frozen databases. The
+# 1.2 GHz grade is built after them in its own folders. The command then judges
+# each level of each revision and of the grade, the engines side by side and the
+# tops one at a time, since a top's run takes about 25 GB and two of them were
+# killed for memory. A top waits for its engine's run, whose
 # report gives it the engine's power. The project's own scripts on a revision
 # start once its top is judged, beside the next top's run. The checks that read
 # no layout run before the judging starts, because a proof timed out beside
@@ -163,16 +169,21 @@ signoff:
 	run engine-build $(MAKE) --no-print-directory final-engine engine-final-views; \
 	run top-build $(MAKE) --no-print-directory final-top; \
 	run eco-build $(MAKE) --no-print-directory eco; \
+	run grade-build $(MAKE) --no-print-directory grade-build; \
 	run eco-count $(MAKE) --no-print-directory eco-count; \
 	run floorplan-measure $(MAKE) --no-print-directory floorplan-measure; \
+	run grade-floorplan-measure $(MAKE) --no-print-directory grade-floorplan-measure; \
 	run xcheck $(MAKE) --no-print-directory xcheck; \
 	run formal $(MAKE) --no-print-directory formal; \
 	run slvt $(PYTHON) checks/slvt_share.py --engine $(ENGINE_RESULTS)/6_final.def --top $(TOP_RESULTS)/6_final.def; \
+	run grade-slvt $(MAKE) --no-print-directory grade-slvt; \
 	{ \
 	    run eco2-engine-signoff signoff run signoff/scale_engine_eco2.toml --record & \
+	    run grade-engine-signoff signoff run signoff/scale_engine_1200.toml --record & \
 	    run engine-signoff signoff run signoff/scale_engine.toml --record; \
 	    wait; \
 	    run top-signoff signoff run signoff/tld.toml --record; \
+	    run grade-top-signoff signoff run signoff/tld_1200.toml --record; \
 	    run eco1-top-signoff signoff run signoff/tld_eco1.toml --record; \
 	    run eco2-top-signoff signoff run signoff/tld_eco2.toml --record; \
 	} & \
@@ -196,13 +207,19 @@ signoff:
 	        run eco2-$$check $(MAKE) --no-print-directory $(ECO2_CHECK_SET) $$check; \
 	    done; \
 	} & \
+	{ \
+	    after grade-top-signoff; \
+	    for check in flat-timing clock-report scan-shift hold-buffers; do \
+	        run grade-$$check $(MAKE) --no-print-directory grade-$$check; \
+	    done; \
+	} & \
 	wait; \
 	run handoff $(MAKE) --no-print-directory handoff; \
 	run handoff-sdc-check $(MAKE) --no-print-directory handoff-sdc-check; \
 	passed=$$(grep -l PASS $(SIGNOFF_LOGS)/*.status | wc -l); \
 	failed=$$(grep -l FAIL $(SIGNOFF_LOGS)/*.status | wc -l); \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0 -a $$passed -eq 26
+	test $$failed -eq 0 -a $$passed -eq 35
 
 clean:
 	rm -rf $(BUILD)/scale_engine $(BUILD)/tld
@@ -213,6 +230,7 @@ include tools/equiv.mk
 include checks/checks.mk
 include tools/xcheck.mk
 include eco/eco.mk
+include flow/grade.mk
 include flow/handoff.mk
 
 # The layout reads the synthesized netlists under their absolute names, so

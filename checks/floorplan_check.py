@@ -3,6 +3,7 @@
 
 import argparse
 import math
+import os
 import re
 import sys
 
@@ -12,13 +13,22 @@ UTILIZATION_TOLERANCE = 1.0
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 
-def read_settings(path):
-    settings = {}
+def read_settings(path, settings=None):
+    """Assignments of a flow settings file, with the files that it includes
+    by its own folder ($(dir $(lastword $(MAKEFILE_LIST))))"""
+    settings = {} if settings is None else settings
+    folder = os.path.dirname(os.path.abspath(path))
     text = open(path).read().replace("\\\n", " ")
     for line in text.splitlines():
-        match = re.match(r"^\s*(?:override\s+)?(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+        included = re.match(r"^\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+        if included:
+            read_settings(os.path.join(folder, included.group(1)), settings)
+            continue
+        if re.match(r"^\s*-?include\b", line):
+            raise ValueError(f"{path}: include that names no file beside the settings: {line.strip()}")
+        match = re.match(r"^\s*(?:override\s+)?(?:export\s+)?(\w+)\s*(\??)=\s*(.*?)\s*$", line)
+        if match and not (match.group(2) and match.group(1) in settings):
+            settings[match.group(1)] = match.group(3)
     return settings
 
 

@@ -1,6 +1,11 @@
 # scale_engine flow constraints (ps, fF); scan_en is left free so shift paths get hold repair
 
+# clk_core period: 909 ps for the 1.1 GHz block. The 1.2 GHz grade's flow
+# settings and sign-off configurations set CLK_CORE_PERIOD (833 ps).
 set core_period 909
+if {[info exists ::env(CLK_CORE_PERIOD)]} {
+    set core_period $::env(CLK_CORE_PERIOD)
+}
 
 # clk_core
 create_clock -name clk_core -period $core_period [get_ports clk_core]

@@ -1,6 +1,11 @@
 # tld sign-off constraints, functional mode (ps, fF)
 
+# clk_core period: 909 ps for the 1.1 GHz block. The 1.2 GHz grade's flow
+# settings and sign-off configurations set CLK_CORE_PERIOD (833 ps).
 set core_period 909
+if {[info exists ::env(CLK_CORE_PERIOD)]} {
+    set core_period $::env(CLK_CORE_PERIOD)
+}
 set bus_period 2500
 
 # Clocks

@@ -1,5 +1,5 @@
 # Hand-off views of every revision, included by the top-level Makefile after the
-# late changes
+# late changes and the grade
 #
 # build/handoff/REVISION/LEVEL holds the level's GDS, abstract (LEF), timing
 # views at the slow, typical and fast corners, final netlist, sign-off's
@@ -11,6 +11,10 @@
 
 HANDOFF = $(FLOW_ROOT)/build/handoff
 SIGNOFF_RUNS = $(FLOW_ROOT)/build/signoff
+
+# The base revision's folder. The 1.2 GHz grade is the base revision's targets
+# in the grade's make (flow/grade.mk), and its folder is grade_1200.
+BASE_REVISION ?= base
 TOP_VIEW_MACRO_LIBS = $(addprefix $(ASAP7_LIB)/,fakeram7_2048x39.lib fakeram7_256x256.lib)
 
 # Top views of one revision: top results, engine views
@@ -70,9 +74,9 @@ endef
 
 engine_handoff_macros = $(ASAP7_LIB)/fakeram_256x128.lib
 top_handoff_macros = $(TOP_VIEW_MACRO_LIBS) $(1)/scale_engine_CORNER.lib
-$(eval $(call handoff_sdc,base,scale_engine,$(ENGINE_RESULTS)/6_final.v,$(SIGNOFF_RUNS)/scale_engine,$(engine_handoff_macros)))
+$(eval $(call handoff_sdc,$(BASE_REVISION),scale_engine,$(ENGINE_RESULTS)/6_final.v,$(ENGINE_SIGNOFF_RUN),$(engine_handoff_macros)))
 $(eval $(call handoff_sdc,eco2,scale_engine,$(ECO2_ENGINE_RESULTS)/6_final.v,$(SIGNOFF_RUNS)/scale_engine_eco2,$(engine_handoff_macros)))
-$(eval $(call handoff_sdc,base,tld,$(TOP_RESULTS)/6_final.v,$(SIGNOFF_RUNS)/tld,$(call top_handoff_macros,$(ENGINE_VIEWS))))
+$(eval $(call handoff_sdc,$(BASE_REVISION),tld,$(TOP_RESULTS)/6_final.v,$(TOP_SIGNOFF_RUN),$(call top_handoff_macros,$(ENGINE_VIEWS))))
 $(eval $(call handoff_sdc,eco1,tld,$(ECO1_TOP_RESULTS)/6_final.v,$(SIGNOFF_RUNS)/tld_eco1,$(call top_handoff_macros,$(ENGINE_VIEWS))))
 $(eval $(call handoff_sdc,eco2,tld,$(ECO2_TOP)/flow/results/6_final.v,$(SIGNOFF_RUNS)/tld_eco2,$(call top_handoff_macros,$(ECO2_ENGINE_VIEWS))))
 
@@ -105,21 +109,21 @@ define handoff_level
 	@echo "$(HANDOFF)/$(1)/$(2):"; cat $(HANDOFF)/$(1)/$(2)/MANIFEST
 endef
 
-# Revisions: base, change 1 at the top, change 2 in the engines
+# Revisions: base, change 1 at the top, change 2 in the engines, and the grade
 $(eval $(call top_views,$(TOP_RESULTS),$(ENGINE_VIEWS)))
 $(eval $(call top_views,$(ECO1_TOP_RESULTS),$(ENGINE_VIEWS)))
 $(eval $(call top_views,$(ECO2_TOP)/flow/results,$(ECO2_ENGINE_VIEWS)))
 
 handoff_top_views = $(addprefix $(1)/views/,tld.lef tld_slow.lib tld_typical.lib tld_fast.lib)
 
-.PHONY: handoff handoff-base handoff-eco1 handoff-eco2
-handoff: handoff-base handoff-eco1 handoff-eco2
+.PHONY: handoff handoff-base handoff-eco1 handoff-eco2 handoff-grade
+handoff: handoff-base handoff-eco1 handoff-eco2 handoff-grade
 
 handoff_sdc_done = $(addprefix $(HANDOFF_SDC_BUILD)/,$(addsuffix /done,$(1)))
 
-handoff-base: $(call handoff_top_views,$(TOP_RESULTS)) $(call handoff_sdc_done,base/scale_engine base/tld)
-	$(call handoff_level,base,scale_engine,$(call handoff_files_scale_engine,$(ENGINE_RESULTS),$(ENGINE_VIEWS),$(SIGNOFF_RUNS)/scale_engine,base,$(CHECKS_BUILD)))
-	$(call handoff_level,base,tld,$(call handoff_files_tld,$(TOP_RESULTS),,$(SIGNOFF_RUNS)/tld,base,$(CHECKS_BUILD)))
+handoff-base: $(call handoff_top_views,$(TOP_RESULTS)) $(call handoff_sdc_done,$(BASE_REVISION)/scale_engine $(BASE_REVISION)/tld)
+	$(call handoff_level,$(BASE_REVISION),scale_engine,$(call handoff_files_scale_engine,$(ENGINE_RESULTS),$(ENGINE_VIEWS),$(ENGINE_SIGNOFF_RUN),$(BASE_REVISION),$(CHECKS_BUILD)))
+	$(call handoff_level,$(BASE_REVISION),tld,$(call handoff_files_tld,$(TOP_RESULTS),,$(TOP_SIGNOFF_RUN),$(BASE_REVISION),$(CHECKS_BUILD)))
 
 handoff-eco1: $(call handoff_top_views,$(ECO1_TOP_RESULTS)) $(call handoff_sdc_done,base/scale_engine eco1/tld)
 	$(call handoff_level,eco1,scale_engine,$(call handoff_files_scale_engine,$(ENGINE_RESULTS),$(ENGINE_VIEWS),$(SIGNOFF_RUNS)/scale_engine,base,$(CHECKS_BUILD)))
@@ -129,13 +133,17 @@ handoff-eco2: $(call handoff_top_views,$(ECO2_TOP)/flow/results) $(call handoff_
 	$(call handoff_level,eco2,scale_engine,$(call handoff_files_scale_engine,$(ECO2_ENGINE_RESULTS),$(ECO2_ENGINE_VIEWS),$(SIGNOFF_RUNS)/scale_engine_eco2,eco2,$(FLOW_ROOT)/build/eco2/checks))
 	$(call handoff_level,eco2,tld,$(call handoff_files_tld,$(ECO2_TOP)/flow/results,,$(SIGNOFF_RUNS)/tld_eco2,eco2,$(FLOW_ROOT)/build/eco2/checks))
 
+# The grade: the base revision's views in the grade's make
+handoff-grade:
+	@$(GRADE_MAKE) handoff-base
+
 # Hand-off constraints in a plain timer session
 # Each revision, level and mode at the slow and fast corners, over the hand-off's
 # own netlist, extraction and engine views. Every session runs, and the target
 # fails if any of them failed.
 HANDOFF_CHECK = $(CHECKS_BUILD)/handoff_sdc
 HANDOFF_CHECK_CORNERS = slow fast
-HANDOFF_REVISIONS = base eco1 eco2
+HANDOFF_REVISIONS = base eco1 eco2 grade_1200
 HANDOFF_CHECK_JOBS ?= 6
 
 handoff_check_macros_scale_engine = $(ASAP7_LIB)/fakeram_256x128.lib
@@ -158,4 +166,4 @@ handoff-sdc-check: $(TIMER_SEQ_LIBS)
 	@cat $(HANDOFF_CHECK)/*.txt > $(HANDOFF_CHECK)/summary.txt
 	@cat $(HANDOFF_CHECK)/summary.txt
 	@sessions=$$(ls $(HANDOFF_CHECK)/*.status | wc -l); failed=$$(grep -L '^0$$' $(HANDOFF_CHECK)/*.status | wc -l); \
-	echo "$$sessions sessions, $$failed failed"; test $$sessions -eq 24 -a $$failed -eq 0
+	echo "$$sessions sessions, $$failed failed"; test $$sessions -eq 32 -a $$failed -eq 0

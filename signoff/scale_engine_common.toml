@@ -1,13 +1,5 @@
 # Sign-off settings that every revision of the engine shares
 
-[[mode]]
-name = "func"
-sdc = ["constraints/scale_engine_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/scale_engine_shift.sdc"]
-
 # Engine boundary budget: the top's spine flops take 35% of the period on each side
 [[timing.port]]
 name = "*"

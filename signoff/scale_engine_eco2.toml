@@ -1,4 +1,4 @@
-include = ["signoff/scale_engine.limits.toml", "signoff/scale_engine_common.toml"]
+include = ["signoff/scale_engine.limits.toml", "signoff/scale_engine_common.toml", "signoff/scale_engine_modes.toml"]
 design = "designs/scale_engine_eco2.json"
 
 # The patched RTL, synthesized as the frozen design was, is the reference

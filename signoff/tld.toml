@@ -1,4 +1,4 @@
-include = ["signoff/tld.limits.toml", "signoff/tld_common.toml"]
+include = ["signoff/tld.limits.toml", "signoff/tld_common.toml", "signoff/tld_modes.toml"]
 design = "designs/tld.json"
 
 [files]

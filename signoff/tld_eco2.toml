@@ -1,4 +1,4 @@
-include = ["signoff/tld.limits.toml", "signoff/tld_common.toml"]
+include = ["signoff/tld.limits.toml", "signoff/tld_common.toml", "signoff/tld_modes.toml"]
 design = "designs/tld_eco2.json"
 
 # The top's netlist and layout are the frozen ones; only the engines changed

@@ -116,5 +116,6 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/tld_post_grt.tcl
 
 # Final views
 # The routed engine's layout goes into the top's GDS. The SRAMs have none.
-export ADDITIONAL_GDS = $(FLOW_ROOT)/build/scale_engine/flow/results/6_final.gds
+ENGINE_GDS ?= $(FLOW_ROOT)/build/scale_engine/flow/results/6_final.gds
+export ADDITIONAL_GDS = $(ENGINE_GDS)
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/tld_final_rc.tcl
