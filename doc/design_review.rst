@@ -5,12 +5,12 @@ Design review
 The plan was reviewed before design work by reading the requirements and the plan only, and
 working concrete cases through it. A second reading of the plan found cases S1 to S6. Rows D1
 and later come from faults found while the specification, the design and its layout were made,
-rows G1 to G3 from a review of the top's power grid of row D5, rows G4 to G7 from the
-same review of the M8 and M9 grid that replaced it, and rows G8 to G10 from the top's last
-global routes and clock checks. Row M1 lists a known weakness of the
-bench, and rows E1 to E6 come from faults found while the late changes were made. Each
-row names the run or test that covers it. Bench runs are the ``+test=`` runs of the top-level
-testbench; model tests are in ``tests/model``.
+rows G1 to G3 from a review of the top's power grid of row D5, rows G4 to G7 from the same
+review of the M8 and M9 grid that replaced it, and rows G8 to G10 from the top's last global
+routes and clock checks. Row M1 lists a known weakness of the bench, rows E1 to E6 come from
+faults found while the late changes were made, and row P1 from the 1.2 GHz grade's first build.
+Each row names the run or test that covers it. Bench runs are the ``+test=`` runs of the
+top-level testbench; model tests are in ``tests/model``.
 
 =====  ========  ====================================================  ====================================================  =====================================
 id     severity  failing case                                          fix, or reason for none                               covered by
@@ -178,4 +178,9 @@ E6     medium    On the new base the old decode (a NAND2 driving all   Each sele
                  16 muxes of a bank at a 165 ps slew) left the         two from the other, with a pair of selects for each   sign-off of ``tld_eco1``
                  score-update stage at -76.6 ps, because bank 2's      half of the mux (88 cells).
                  addend already had only 210.9 ps.
+P1     medium    At 833 ps the map's 256x256 macros take 5.5 mW        None. The grid stays as it is on M8 and M9, and the   sign-off ``ir`` of ``tld_1200``
+                 instead of 5.0, and the top's worst drop lies on      grade's drop is judged by sign-off at the scaled      (1.94% VDD, run 145)
+                 their rails: scaled from 1.78%, it reaches about      macro powers. Widening the M9 straps is the
+                 1.96% of VDD, so the top's 2% would hold by less      reserve, within the 1.7 um that the deck allows at
+                 than a tenth of a point.                              the 2.7 um pitch.
 =====  ========  ====================================================  ====================================================  =====================================

@@ -5,8 +5,9 @@ Rhinebeck-TLD integration notes
 Rhinebeck-TLD is a hard block with one instance on the chip. It sits beside the stream switch,
 takes the ISP's raw tap, and returns confirmed lamps on a second stream, while software sets it
 up over AHB-Lite. Every port is on its north edge, which abuts the stream switch. The block is
-closed in ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C, 5% OCV). Behaviour at the ports and registers is
-in the interface description, and the function in the specification.
+closed in ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C, 5% OCV), and a 1.2 GHz grade of it fits the same
+floorplan. Behaviour at the ports and registers is in the interface description, and the
+function in the specification.
 
 The block at a glance
 =====================
@@ -30,7 +31,8 @@ The block holds 30 SRAM macros. Synthesis gives 20,734 cells per engine and 39,3
 written with the occupied layers bloated, so no chip wiring crosses the block.
 
 ``make handoff`` collects every revision under ``build/handoff/REVISION/LEVEL``, where
-``REVISION`` is ``base``, ``eco1`` or ``eco2`` and ``LEVEL`` is ``scale_engine`` or ``tld``.
+``REVISION`` is ``base``, ``eco1``, ``eco2`` or ``grade_1200`` (the 1.2 GHz grade) and ``LEVEL``
+is ``scale_engine`` or ``tld``.
 Each folder contains:
 
 ===============================  ===============================================================
@@ -364,6 +366,23 @@ Setup and hold of every revision are within 1 ps of the base figures above. The 
 keep +90.2 ps of setup slack at SS in the engine's local maximum (+154.9 ps in the base) and
 +81.9 ps in the top's score update (+102.0 ps in the base), from run 142.
 
+The 1.2 GHz grade
+=================
+
+The grade is the base revision closed with ``clk_core`` at 833 ps (1.2 GHz), with ``hclk``,
+scan shift and every port budget as in the 1.1 GHz block (the specification, section 1.2 GHz
+grade). It keeps the outline, the pins and their order, the bump feed points and the grid on
+M8 and M9, so a chip takes it in place of the 1.1 GHz block with the same floorplan. The
+grade's engine abstract is identical to the 1.1 GHz engine's. Its netlists, parasitics, timing
+views and GDS are its own, because both levels were synthesized and laid out again at 833 ps,
+and its top is timed over its own engine views. The hand-off folder ``grade_1200`` holds the
+same files as the other revisions, with the plain constraints written at 833 ps.
+
+The chip must time the grade with its own views and constraints. The grade's Liberty views
+carry the grade's delays, and its plain SDC sets ``clk_core`` to 833 ps and the engine port
+budgets to 35% of it (291.6 ps). The grade has no late changes, since those were made on the
+1.1 GHz databases.
+
 Known limits
 ============
 
@@ -380,6 +399,8 @@ Known limits
   checked inside (run 111). A device-level LVS is not characterised. The GDS holds no SRAM
   layout, since the kit's SRAM macros have none. Sign-off's antenna check does not apply at
   either level (run 142).
-* Power and IR drop rest on the assumed macro powers, so they are estimates.
+* Power and IR drop rest on the assumed macro powers, so they are estimates. In the 1.2 GHz
+  grade the top's VDD drop is 1.94% against the 2% limit (run 145), on the rails of the map's
+  256x256 macros.
 * The four-state reset check is not run on the revisions, since neither edit touches a reset
   or a register.

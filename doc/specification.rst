@@ -729,3 +729,38 @@ scan input, the buffer stays for the scan input and only its logic loads move to
 cells are placed in free sites beside the cells they join, with every other cell locked, and
 only the touched nets are routed again. Neither change adds a flop, so clock tree and scan
 chains are those of the base revision.
+
+1.2 GHz grade
+=============
+
+The grade is the base revision's RTL closed with ``clk_core`` at 833 ps, so that a chip can
+take it in place of the 1.1 GHz block without changing its floorplan. Outline, pins, north-edge
+pin order, bump feed points, macro placement and power grid are those of the 1.1 GHz block, and
+the grade's layout is built by the same scripts and settings. Only the clock period in the
+constraints changes, and with it every budget that is a share of the period:
+
+=================================  ===================  ===================
+figure                             1.1 GHz              1.2 GHz grade
+=================================  ===================  ===================
+``clk_core`` period                909 ps               833 ps
+engine port budget (35%)           318.2 ps             291.6 ps
+crossing and reset bounds          909 ps               833 ps
+macro power, 256x256               5.0 mW               5.5 mW
+macro power, 2048x39               4.0 mW               4.4 mW
+macro power, 256x128               3.0 mW               3.3 mW
+=================================  ===================  ===================
+
+``hclk`` stays at 400 MHz and scan shift at 100 MHz, and the stream ports keep their 320 ps
+and the AHB-Lite ports their 1.1 ns, because the stream switch's and the fabric's own delays do
+not change with the grade. Setup and hold uncertainty stay at 27 ps and 8 ps, and the static
+IR-drop limits at 1% in an engine and 2% in the top.
+
+No RTL change was needed, so every latency and the pixel rate of one pixel per cycle are those
+of the base revision. At the grade the engines, the spine and the map met timing with the 1.1
+GHz scripts unchanged (run record 145). The grade is synthesized again at its own period, so
+its netlists differ from the base revision's, and its top is timed over the grade's own engine
+views.
+
+The top's worst static drop lies on the rails of the map's 256x256 macros, whose power rises
+with the clock, so the grade keeps less margin to the 2% limit than the 1.1 GHz block. The
+drop that sign-off measures is given in the README with its run.

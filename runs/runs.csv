@@ -71,3 +71,4 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,note
 142,all,make signoff from a clean clone of ff65fa7,21.7,0,8.2,0,0,,,"25 steps pass; five whole sign-offs SIGNOFF PASS; top setup +70.8 ps, hold +8.2 ps (FF); flat func FF hold +1.15/+0.80/+1.57 ps in base/eco1/eco2; hold cells engine 668, top 1,342; score update +102.0 ps, local maximum +154.9 ps; 143 min"
 143,both,release 2.0 and a partial top 24 proof,70.8,0,8.2,0,0,,,"signoff --release on the five configurations of run 142 (commit ff65fa7): all SIGNOFF PASS with lock and record; top 24 proved only for a threshold searched on the current target (make formal, 4 min 21 s); top 7, 24 and 94 open"
 144,all,make signoff from a clean clone of 0b2577e and release 2.1,21.7,0,8.2,0,0,,,"26 steps pass; layouts byte-identical to run 142 (engine c3a2e4e9, top 3a5a8edb, eco1 top 8f131f2a, eco2 engine 0ad40771); plain hand-off SDC within 0.1 ps of sign-off at SS and 0.3 to 1.5 ps at FF (24 sessions); ScanDEF of every level; flat shift FF hold +1.15/+0.80/+1.57 ps with gated registers timed; signoff --release PASS on all five; 179 min"
+145,both,1.2 GHz grade with the 1.1 GHz scripts (scratch build),17.1,0,5.6,0,,,,"clk_core 833 ps only; engine whole sign-off passes all but record (no row yet); top layout and timing groups pass, setup +34.9 ps, hold +8.6 ps (FF); power engine 42.26 mW, top 309.37 mW; IR top 1.94%/1.77% (limit 2%), engine 0.41%/0.44%; SLVT 8.3% of the block; no closure change needed"
