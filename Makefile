@@ -174,6 +174,7 @@ signoff:
 	run floorplan-measure $(MAKE) --no-print-directory floorplan-measure; \
 	run grade-floorplan-measure $(MAKE) --no-print-directory grade-floorplan-measure; \
 	run xcheck $(MAKE) --no-print-directory xcheck; \
+	run grade-xcheck $(MAKE) --no-print-directory grade-xcheck; \
 	run formal $(MAKE) --no-print-directory formal; \
 	run slvt $(PYTHON) checks/slvt_share.py --engine $(ENGINE_RESULTS)/6_final.def --top $(TOP_RESULTS)/6_final.def; \
 	run grade-slvt $(MAKE) --no-print-directory grade-slvt; \
@@ -219,7 +220,7 @@ signoff:
 	passed=$$(grep -l PASS $(SIGNOFF_LOGS)/*.status | wc -l); \
 	failed=$$(grep -l FAIL $(SIGNOFF_LOGS)/*.status | wc -l); \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0 -a $$passed -eq 35
+	test $$failed -eq 0 -a $$passed -eq 36
 
 clean:
 	rm -rf $(BUILD)/scale_engine $(BUILD)/tld
