@@ -137,9 +137,10 @@ ci:
 # Both levels are rebuilt to GDS from the sources, the engine first because the
 # top reads its views, and the late changes follow on the frozen databases. The
 # 1.2 GHz grade is built after them in its own folders. The command then judges
-# each level of each revision and of the grade, the engines side by side and the
+# each level of each revision and of the grade, two engines side by side and the
 # tops one at a time, since a top's run takes about 25 GB and two of them were
-# killed for memory. A top waits for its engine's run, whose
+# killed for memory, as was a third engine's routing check. The grade's engine
+# runs beside the first top. A top waits for its engine's run, whose
 # report gives it the engine's power. The project's own scripts on a revision
 # start once its top is judged, beside the next top's run. The checks that read
 # no layout run before the judging starts, because a proof timed out beside
@@ -180,10 +181,11 @@ signoff:
 	run grade-slvt $(MAKE) --no-print-directory grade-slvt; \
 	{ \
 	    run eco2-engine-signoff signoff run signoff/scale_engine_eco2.toml --record & \
-	    run grade-engine-signoff signoff run signoff/scale_engine_1200.toml --record & \
 	    run engine-signoff signoff run signoff/scale_engine.toml --record; \
 	    wait; \
+	    run grade-engine-signoff signoff run signoff/scale_engine_1200.toml --record & \
 	    run top-signoff signoff run signoff/tld.toml --record; \
+	    wait; \
 	    run grade-top-signoff signoff run signoff/tld_1200.toml --record; \
 	    run eco1-top-signoff signoff run signoff/tld_eco1.toml --record; \
 	    run eco2-top-signoff signoff run signoff/tld_eco2.toml --record; \
