@@ -18,20 +18,32 @@ if {$buffer_master eq "NULL"} {
     utl::error FLW 963 "no cell $::env(SRAM_CLOCK_BUFFER) for the SRAM clock taps"
 }
 
-# Nets of the free-running tree below a root net, each with its driving buffer
+# Nets of the free-running tree below a root net, each with its driver
+# The tree builder may start a tree with inverters, so the walk passes them
+# too, and only nets in the clock's own phase are kept.
 proc tree_nets {root} {
     set nets {}
-    set pending [list [list $root NULL]]
+    set pending [list [list $root NULL 0]]
     while {[llength $pending]} {
         set pending [lassign $pending item]
-        lappend nets $item
-        foreach iterm [[lindex $item 0] getITerms] {
+        lassign $item net driver inverted
+        if {!$inverted} {
+            lappend nets [list $net $driver]
+        }
+        foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                set phase $inverted
+            } elseif {[string match INV* $master]} {
+                set phase [expr {!$inverted}]
+            } else {
+                continue
+            }
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend pending [list [$output getNet] $inst]
+                    lappend pending [list [$output getNet] $inst $phase]
                 }
             }
         }
@@ -94,6 +106,9 @@ foreach entry $::sram_clock_pins {
         set distance [load_distance $net $x $y]
         set guess [expr {[clock_arrival [$driver getName]/Y] + 15 + 0.3 * $distance}]
         lappend guesses [list $net $distance [expr {abs($registers_mean - $lead - $guess)}]]
+    }
+    if {[llength $guesses] < 2} {
+        utl::error FLW 972 "the tree below $root_name offers $inst_name no tap but the root"
     }
     set shortlist [lrange [lsort -real -index 1 $guesses] 0 11]
     foreach guess [lrange [lsort -real -index 2 $guesses] 0 3] {
