@@ -72,3 +72,5 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,note
 143,both,release 2.0 and a partial top 24 proof,70.8,0,8.2,0,0,,,"signoff --release on the five configurations of run 142 (commit ff65fa7): all SIGNOFF PASS with lock and record; top 24 proved only for a threshold searched on the current target (make formal, 4 min 21 s); top 7, 24 and 94 open"
 144,all,make signoff from a clean clone of 0b2577e and release 2.1,21.7,0,8.2,0,0,,,"26 steps pass; layouts byte-identical to run 142 (engine c3a2e4e9, top 3a5a8edb, eco1 top 8f131f2a, eco2 engine 0ad40771); plain hand-off SDC within 0.1 ps of sign-off at SS and 0.3 to 1.5 ps at FF (24 sessions); ScanDEF of every level; flat shift FF hold +1.15/+0.80/+1.57 ps with gated registers timed; signoff --release PASS on all five; 179 min"
 145,both,1.2 GHz grade with the 1.1 GHz scripts (scratch build),17.1,0,5.6,0,,,,"clk_core 833 ps only; engine whole sign-off passes all but record (no row yet); top layout and timing groups pass, setup +34.9 ps, hold +8.6 ps (FF); power engine 42.26 mW, top 309.37 mW; IR top 1.94%/1.77% (limit 2%), engine 0.41%/0.44%; SLVT 8.3% of the block; no closure change needed"
+146,all,make signoff with the grade from a clean clone of e782403 (cut off),17.1,0,5.6,0,0,,,"27 of 36 steps passed before the machine stopped during eco2-top-signoff; 1.1 GHz layouts byte-identical to release 2.1; grade engine SIGNOFF PASS (+17.1/+5.6 ps), grade top SIGNOFF PASS (+34.9/+8.6 ps, IR 1.94%/1.77%, 78,241 cells, 17,291 hold cells); grade flat func SS setup +7.06 ps, FF hold +6.09 ps; engine releases PASS, top releases not finished"
+147,top,SRAM clock taps of the grade (scratch build of 44a5fb7),34.4,0,,,,62538,,"tap walk passes inverters and keeps in-phase nets; grade top SRAM lead 2.8 to 56.8 ps (was 107 to 161), hold cells 1,005 (was 17,291), placed cells 62,538 (was 78,241); 1.1 GHz layouts and grade engine unchanged; flow figures only"
