@@ -13,6 +13,20 @@ scale_engine,setup_slack_ns,0.021673
 scale_engine,synth_cells,20734
 scale_engine,timed_endpoints,24472
 scale_engine,wire_length_um,142567
+scale_engine_1200,bench_cycles,135253
+scale_engine_1200,bench_pixel_rate_permille,1000
+scale_engine_1200,cell_area_um2,4130.56
+scale_engine_1200,core_area_um2,19530.8
+scale_engine_1200,die_area_um2,21275.7
+scale_engine_1200,excepted_endpoints,0
+scale_engine_1200,exceptions,2
+scale_engine_1200,hold_slack_ns,0.005617
+scale_engine_1200,period_ns,0.833
+scale_engine_1200,power_mw,42.2566
+scale_engine_1200,setup_slack_ns,0.017094
+scale_engine_1200,synth_cells,21011
+scale_engine_1200,timed_endpoints,24472
+scale_engine_1200,wire_length_um,144085
 scale_engine_eco2,bench_cycles,135252
 scale_engine_eco2,bench_pixel_rate_permille,1000
 scale_engine_eco2,cell_area_um2,4044.03
@@ -42,6 +56,21 @@ tld,setup_slack_ns,0.07081
 tld,synth_cells,39383
 tld,timed_endpoints,52894
 tld,wire_length_um,841143
+tld_1200,bench_cycles,135253
+tld_1200,bench_pixel_rate_permille,1000
+tld_1200,cell_area_um2,9470.7
+tld_1200,core_area_um2,171440
+tld_1200,die_area_um2,176801
+tld_1200,excepted_endpoints,11668
+tld_1200,exceptions,19
+tld_1200,hold_slack_ns,0.0096
+tld_1200,max_delays_ns,21.133
+tld_1200,period_ns,0.833
+tld_1200,power_mw,309.377
+tld_1200,setup_slack_ns,0.041204
+tld_1200,synth_cells,39726
+tld_1200,timed_endpoints,52894
+tld_1200,wire_length_um,847360
 tld_eco1,bench_cycles,135252
 tld_eco1,bench_pixel_rate_permille,1000
 tld_eco1,cell_area_um2,9379.74
