@@ -8,7 +8,7 @@ and later come from faults found while the specification, the design and its lay
 rows G1 to G3 from a review of the top's power grid of row D5, rows G4 to G7 from the same
 review of the M8 and M9 grid that replaced it, and rows G8 to G10 from the top's last global
 routes and clock checks. Row M1 lists a known weakness of the bench, rows E1 to E6 come from
-faults found while the late changes were made, and row P1 from the 1.2 GHz grade's first build.
+faults found while the late changes were made, and rows P1 and P2 from the 1.2 GHz grade's first builds.
 Each row names the run or test that covers it. Bench runs are the ``+test=`` runs of the
 top-level testbench; model tests are in ``tests/model``.
 
@@ -179,8 +179,15 @@ E6     medium    On the new base the old decode (a NAND2 driving all   Each sele
                  score-update stage at -76.6 ps, because bank 2's      half of the mux (88 cells).
                  addend already had only 210.9 ps.
 P1     medium    At 833 ps the map's 256x256 macros take 5.5 mW        None. The grid stays as it is on M8 and M9, and the   sign-off ``ir`` of ``tld_1200``
-                 instead of 5.0, and the top's worst drop lies on      grade's drop is judged by sign-off at the scaled      (1.94% VDD, run 145)
+                 instead of 5.0, and the top's worst drop lies on      grade's drop is judged by sign-off at the scaled      (1.94% VDD, runs 145 and 148)
                  their rails: scaled from 1.78%, it reaches about      macro powers. Widening the M9 straps is the
                  1.96% of VDD, so the top's 2% would hold by less      reserve, within the 1.7 um that the deck allows at
                  than a tenth of a point.                              the 2.7 um pitch.
+P2     medium    The grade's first whole sign-off passed with 17,291   The walk passes inverters as well as buffers, keeps   make grade-hold-buffers (1,005 hold
+                 hold cells in the top, 15,535 of them on paths from   only nets in the clock's own phase, and stops with    cells, SRAM lead 2.8 to 56.8 ps, run
+                 the 14 top SRAMs, whose clock came 107 to 161 ps      an error when a macro is offered no tap but the       148); the stop seen to fail on the
+                 ahead of the registers that feed them: the tap        root. The 1.1 GHz layouts and the grade's engine are  old walk (run 147)
+                 script's walk down the register tree stopped at the   unchanged.
+                 inverter under the root buffer, so every macro was
+                 tapped from the root net.
 =====  ========  ====================================================  ====================================================  =====================================

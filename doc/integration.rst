@@ -383,6 +383,12 @@ carry the grade's delays, and its plain SDC sets ``clk_core`` to 833 ps and the 
 budgets to 35% of it (291.6 ps). The grade has no late changes, since those were made on the
 1.1 GHz databases.
 
+The grade's top clocks its 14 SRAMs 2.8 to 56.8 ps ahead of the registers that feed them and
+carries 1,005 hold cells; its engine carries 999 (run 148). Its ``clk_core`` insertion at the
+top's registers is 436 to 477 ps at SS and 246 to 281 ps at FF, and the engines' registers are
+clocked 8.8 to 10.3 ps after the top's on average. These are the insertion delays that a chip's
+tree sees behind the block's ``clk_core`` pin (the grade's clock report, run 148).
+
 Known limits
 ============
 
@@ -400,7 +406,7 @@ Known limits
   layout, since the kit's SRAM macros have none. Sign-off's antenna check does not apply at
   either level (run 142).
 * Power and IR drop rest on the assumed macro powers, so they are estimates. In the 1.2 GHz
-  grade the top's VDD drop is 1.94% against the 2% limit (run 145), on the rails of the map's
-  256x256 macros.
+  grade the top's VDD drop is 1.94% against the 2% limit (runs 145 and 148), on the rails of
+  the map's 256x256 macros.
 * The four-state reset check is not run on the revisions, since neither edit touches a reset
   or a register.
