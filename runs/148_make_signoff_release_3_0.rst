@@ -167,8 +167,8 @@ Release 3.0
 ===========
 
 ``signoff run --release`` ran on the seven configurations in the clean clone, on the databases
-of this run, three threads each. At this record's commit the three engines' runs have passed
-and the four tops' are still running:
+of this run, three threads each. At this record's commit the three engines' runs and two of the
+tops' have passed, and ``tld_eco1`` and ``tld_eco2`` are still running:
 
 =========================  ===============================================  ==========
 configuration              verdict                                          wall time
@@ -176,6 +176,8 @@ configuration              verdict                                          wall
 ``scale_engine``           SIGNOFF PASS, 29 passed                          40 min
 ``scale_engine_eco2``      SIGNOFF PASS, 30 passed                          43 min
 ``scale_engine_1200``      SIGNOFF PASS, 29 passed                          30 min
+``tld``                    SIGNOFF PASS, 30 passed                          97 min
+``tld_1200``               SIGNOFF PASS, 30 passed                          103 min
 =========================  ===============================================  ==========
 
 Memory and time
