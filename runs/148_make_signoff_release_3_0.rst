@@ -84,6 +84,28 @@ SLVT share                  9.2%                 7.8% (block 8.6%)    7.3% (bloc
 clock skew / port skew      33.3 / 14.7          40.9 / 22.4          41.6 / 16.9
 ==========================  ===================  ===================  ===================
 
+Excerpts of the grade's sign-off logs and reports (``make signoff``)::
+
+   PASS  equiv        6 of 6 items passed, 122 s
+   PASS  slack        36 of 36 items passed, 241 s
+   PASS  lvs          7 of 7 items passed, 693 s
+   PASS  power        4 of 4 items passed, 735 s
+   PASS  ir           2 of 2 items passed, 1088 s
+   PASS  drc          3 of 3 items passed, 1785 s
+   SIGNOFF PASS tld_1200: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS scale_engine_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   setup/func/SS 0.041204 ns (at least 0), u_merge.previous_slot[0]$_DFFE_PP_/QN to u_merge.duplicate_count[7]$_SDFFE_PP0P_/D
+   hold/func/FF 0.0096 ns (at least 0), u_commit.cfg_data[73]$_DFFE_PP_/QN to u_line_store.u_row_store.word[0][21]$_DFFE_PP_/SI
+   drop/VDD 1.9404 % (at most 2), 13.6 mV at u_map.bank_slice[1].u_bank.u_sram_low.u_ram (308.819, 267.648)
+   drop/VSS 1.7687 % (at most 2), 12.4 mV at u_map.bank_slice[2].u_bank.u_sram_high.u_ram (344.243, 352.344)
+
+Release runs::
+
+   SIGNOFF PASS tld_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS scale_engine_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tld_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS tld_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+
 Worst paths at sign-off:
 
 * Engine setup, SS, +17.1 ps: ``u_refine.u_divider_y.remainder_2[2]`` to ``remainder_1[8]``,
@@ -167,8 +189,8 @@ Release 3.0
 ===========
 
 ``signoff run --release`` ran on the seven configurations in the clean clone, on the databases
-of this run, three threads each. At this record's commit the three engines' runs and two of the
-tops' have passed, and ``tld_eco1`` and ``tld_eco2`` are still running:
+of this run, three threads each. All seven gave SIGNOFF PASS, with the lock and the recorded
+figures compared (``record`` passed on each, the grade's figures being those this run wrote):
 
 =========================  ===============================================  ==========
 configuration              verdict                                          wall time
@@ -178,7 +200,15 @@ configuration              verdict                                          wall
 ``scale_engine_1200``      SIGNOFF PASS, 29 passed                          30 min
 ``tld``                    SIGNOFF PASS, 30 passed                          97 min
 ``tld_1200``               SIGNOFF PASS, 30 passed                          103 min
+``tld_eco1``               SIGNOFF PASS, 31 passed                          114 min
+``tld_eco2``               SIGNOFF PASS, 31 passed                          113 min
 =========================  ===============================================  ==========
+
+Release 3.0 is commit 3935d72. Its design, flow, constraint and sign-off files are those of
+commit 37b255f, on which this run and the release runs ran; it adds the grade's recorded
+figures in ``runs/signoff.csv`` that this run wrote and the release runs compared, the record
+of run 146 and the grade top's routed picture. The three engines' release runs ran beside
+``make signoff``'s tops, the four tops' from the last top's sign-off on, at most three at once.
 
 Memory and time
 ===============

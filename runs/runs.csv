@@ -74,4 +74,4 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,note
 145,both,1.2 GHz grade with the 1.1 GHz scripts (scratch build),17.1,0,5.6,0,,,,"clk_core 833 ps only; engine whole sign-off passes all but record (no row yet); top layout and timing groups pass, setup +34.9 ps, hold +8.6 ps (FF); power engine 42.26 mW, top 309.37 mW; IR top 1.94%/1.77% (limit 2%), engine 0.41%/0.44%; SLVT 8.3% of the block; no closure change needed"
 146,all,make signoff with the grade from a clean clone of e782403 (cut off),17.1,0,5.6,0,0,,,"27 of 36 steps passed before the machine stopped during eco2-top-signoff; 1.1 GHz layouts byte-identical to release 2.1; grade engine SIGNOFF PASS (+17.1/+5.6 ps), grade top SIGNOFF PASS (+34.9/+8.6 ps, IR 1.94%/1.77%, 78,241 cells, 17,291 hold cells); grade flat func SS setup +7.06 ps, FF hold +6.09 ps; engine releases PASS, top releases not finished"
 147,top,SRAM clock taps of the grade (scratch build of 44a5fb7),34.4,0,,,,62538,,"tap walk passes inverters and keeps in-phase nets; grade top SRAM lead 2.8 to 56.8 ps (was 107 to 161), hold cells 1,005 (was 17,291), placed cells 62,538 (was 78,241); 1.1 GHz layouts and grade engine unchanged; flow figures only"
-148,all,make signoff with the grade from a clean clone of 37b255f and release 3.0,17.1,0,5.6,0,0,,,"36 steps pass in 185 min; 1.1 GHz layouts byte-identical to release 2.1 and their figures unchanged; grade engine SIGNOFF PASS (+17.1/+5.6 ps, 23,411 cells, 999 hold cells), grade top SIGNOFF PASS (+41.2/+9.6 ps, IR 1.94%/1.77%, 62,538 cells, 1,005 hold cells, layout a13cb5f0); grade flat func SS setup +17.09 ps, FF hold +6.09 ps; power 42.26 / 309.38 mW; SLVT 8.6% of the block"
+148,all,make signoff with the grade from a clean clone of 37b255f and release 3.0,17.1,0,5.6,0,0,,,"36 steps pass in 185 min; 1.1 GHz layouts byte-identical to release 2.1 and their figures unchanged; grade engine SIGNOFF PASS (+17.1/+5.6 ps, 23,411 cells, 999 hold cells), grade top SIGNOFF PASS (+41.2/+9.6 ps, IR 1.94%/1.77%, 62,538 cells, 1,005 hold cells, layout a13cb5f0); grade flat func SS setup +17.09 ps, FF hold +6.09 ps; power 42.26 / 309.38 mW; SLVT 8.6% of the block; signoff --release PASS on all seven configurations (release 3.0, commit 3935d72)"
