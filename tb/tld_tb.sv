@@ -238,6 +238,32 @@ module tld_tb;
     end
   end
 
+  // A source that is always valid sees no stall inside a frame: where every
+  // line has W pixels, each beat after the first is taken four cycles after the
+  // one before it. A pause of the source or a core reset ends the check until
+  // the next first beat.
+  bit check_frame_rate = 1'b0;
+  bit frame_rate_open = 1'b0;
+  longint last_take_cycle = -8;
+
+  always @(posedge clk_core) begin
+    if (core_gated) begin
+      frame_rate_open = 1'b0;
+    end else if (raw_tvalid === 1'b1 && raw_tready === 1'b1) begin
+      if (raw_tuser !== 1'b1 && frame_rate_open && check_frame_rate && u_raw.pattern == u_raw.PATTERN_ALWAYS
+          && core_cycle - last_take_cycle != 4) begin
+        fail($sformatf("raw beat taken %0d cycles after the one before it inside a frame, from a source that is always valid",
+                       core_cycle - last_take_cycle));
+      end
+      if (raw_tuser === 1'b1) begin
+        frame_rate_open = 1'b1;
+      end
+      last_take_cycle = core_cycle;
+    end else if (raw_tvalid !== 1'b1) begin
+      frame_rate_open = 1'b0;
+    end
+  end
+
   always @(posedge clk_core) begin
     if (core_gated && raw_tready !== 1'b0) begin
       fail($sformatf("raw_tready is %b at an edge while the core is in reset", raw_tready));
@@ -373,6 +399,7 @@ module tld_tb;
       $readmemh({path, "snapshots.hex"}, case_snapshots);
     end
     check_ready_spacing = (name != "errors") && test_name != "resets" && test_name != "reset_window";
+    check_frame_rate = (name != "errors");
     snapshot_target = snapshot_count;
     snapshot_frame_offset = 0;
     foreach (snapshot_missed[frame]) begin
@@ -1260,6 +1287,41 @@ module tld_tb;
     snapshot_target = 2;
     stream(0, u_raw.frame_start(2), "resets: two frames after both resets");
     wait_outputs("resets: two frames after both resets");
+
+    // A core reset while a commit waits, with frame 0 offered across the
+    // release. A pending commit is applied once the core is out of reset, so
+    // the first beat waits for it, and the frame then runs at the full rate
+    // with the committed configuration.
+    snapshot_watch = 1'b0;
+    u_sink.pattern = u_sink.PATTERN_HELD;
+    stream(0, u_raw.frame_start(1), "resets: a frame with the lamp stream held");
+    start = core_cycle;
+    while (lamp_tvalid !== 1'b1) begin
+      @(posedge clk_core);
+      if (core_cycle - start > 200000) begin
+        fail("resets: no summary beat waiting while the lamp stream is held");
+      end
+    end
+    ahb_write(REG_CTRL, 32'h1);
+    hclk_cycles(40);
+    ahb_expect(REG_STATUS, 32'h1, 32'h1, "resets: STATUS.PENDING while the lamp stream is held");
+    @(posedge clk_core);
+    #((core_period_ps / 2) / 1000.0);
+    rst_core_n = 1'b0;
+    source_start(0, u_raw.frame_start(2), "resets: frames offered across the core reset");
+    #(MINIMUM_RESET_PS / 1000.0);
+    rst_core_n = 1'b1;
+    core_cycles(3);
+    restart_outputs();
+    u_sink.pattern = u_sink.PATTERN_ALWAYS;
+    ahb_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+    u_sink.limit = lamp_end(1);
+    snapshot_next = 0;
+    snapshot_target = 2;
+    snapshot_watch = 1'b1;
+    wait_source("resets: frames offered across the core reset");
+    wait_commit("resets: commit pending across the core reset");
+    wait_outputs("resets: frames offered across the core reset");
     snapshot_target = snapshot_count;
   endtask
 
@@ -1712,7 +1774,9 @@ module tld_tb;
   task automatic check_no_columns(input string what);
     logic [31:0] status;
     u_sink.limit = u_sink.index;
+    check_frame_rate = 1'b0;
     stream(u_raw.frame_start(0), u_raw.frame_start(1), what, 20 * u_raw.frame_start(1) + 4000);
+    check_frame_rate = 1'b1;
     core_cycles(6000);
     ahb_read(REG_IRQ_STATUS, status);
     if (status[IRQ_SNAPSHOT]) begin
@@ -2043,6 +2107,108 @@ module tld_tb;
     end
   endtask
 
+  // A commit whose request reaches the core in the cycles around frame 1's
+  // first beat: the frame runs whole before or after the commit, and the
+  // source, always valid, sees no stall inside it. The commit writes the
+  // case's own values, so the lists stay those of the case. The request
+  // reaches the core about 11 cycles after the edge that the write is placed
+  // at, so trial t puts it near cycle t - 8 from the first beat.
+  task automatic window_commit_race(input int trials);
+    longint distance;
+    longint frame_cycle;
+    longint target_cycle;
+    string what;
+
+    what = "reset_window: commit race calibration";
+    core_restart(what);
+    ahb_write(REG_IRQ_ENABLE, irq_enable_value);
+    snapshot_next = 0;
+    snapshot_target = 2;
+    snapshot_watch = 1'b1;
+    u_sink.limit = lamp_end(1);
+    source_start(0, u_raw.frame_start(2), what);
+    wait_frames_started(1, what);
+    frame_cycle = u_raw.frame_start_cycle;
+    wait_frames_started(2, what);
+    distance = u_raw.frame_start_cycle - frame_cycle;
+    wait_outputs(what);
+    $display("reset_window: frame 1's first beat is taken %0d cycles after frame 0's", distance);
+
+    for (int trial = 0; trial < trials; trial++) begin
+      what = $sformatf("reset_window: commit request about %0d cycles from frame 1's first beat", trial - 8);
+      core_restart(what);
+      ahb_write(REG_IRQ_ENABLE, irq_enable_value);
+      snapshot_next = 0;
+      snapshot_target = 2;
+      snapshot_watch = 1'b1;
+      u_sink.limit = lamp_end(1);
+      source_start(0, u_raw.frame_start(2), what);
+      wait_frames_started(1, what);
+      frame_cycle = u_raw.frame_start_cycle;
+      hclk_align_to_cycle(frame_cycle, 8, what);
+      u_ahb.lock();
+      target_cycle = frame_cycle + distance - 19 + trial;
+      hclk_rise_at(core_rise_ps + (target_cycle - core_cycle) * core_period_ps + core_period_ps * 2 / 5, what);
+      @(posedge hclk);
+      u_ahb.clear_list();
+      u_ahb.add(1'b1, REG_CTRL, 32'h1);
+      u_ahb.run(1'b1);
+      check_okay(0, what);
+      u_ahb.unlock();
+      wait_commit(what);
+      wait_outputs(what);
+    end
+    snapshot_watch = 1'b0;
+  endtask
+
+  // hresetn in the clear pass of a commit of other values, and the case's
+  // configuration written and committed at once, while that clear pass runs:
+  // the second commit is applied in full, so the frames follow the case.
+  task automatic clear_pass_cut();
+    string what;
+    what = "reset_window: hresetn in a clear pass, then a new commit";
+    core_restart(what);
+
+    // engine 0's threshold at its largest gives no candidate
+    u_ahb.lock();
+    u_ahb.clear_list();
+    u_ahb.add(1'b1, REG_ENGINE_WINDOW + 12'h020, 32'h7FFF);
+    u_ahb.add(1'b1, REG_CTRL, 32'h3);
+    u_ahb.run();
+    check_okay(0, what);
+    check_okay(1, what);
+
+    // The load takes about 40 core cycles and the clear pass 960, so
+    // hresetn falls well inside the clear pass, and the writes after it take
+    // about 120 hclk cycles.
+    hclk_cycles(30 + random_below(random_state, 40));
+    #(0.1);
+    hresetn = 1'b0;
+    repeat (HCLK_RESET_CYCLES) @(posedge hclk);
+    #(0.1);
+    hresetn = 1'b1;
+    u_ahb.clear_list();
+    u_ahb.add(1'b1, REG_IRQ_ENABLE, irq_enable_value);
+    for (int index = 0; index < reg_count; index++) begin
+      u_ahb.add(1'b1, case_regs[index][43:32], (case_regs[index][43:32] == REG_CTRL) ? 32'h3 : case_regs[index][31:0]);
+    end
+    u_ahb.run(1'b1);
+    for (int index = 0; index <= reg_count; index++) begin
+      check_okay(index, what);
+    end
+    u_ahb.unlock();
+    wait_commit(what);
+
+    snapshot_next = 0;
+    snapshot_target = 3;
+    snapshot_watch = 1'b1;
+    u_sink.limit = lamp_end(2);
+    stream(0, u_raw.frame_start(3), what);
+    wait_outputs(what);
+    snapshot_watch = 1'b0;
+    $display("reset_window: the commit written after hresetn in a clear pass was applied");
+  endtask
+
   task automatic run_reset_window();
     string part;
     int trials;
@@ -2070,6 +2236,10 @@ module tld_tb;
       trials = 48;
       void'($value$plusargs("commit_trials=%d", trials));
       window_commit_core(trials);
+      clear_pass_cut();
+      trials = 16;
+      void'($value$plusargs("race_trials=%d", trials));
+      window_commit_race(trials);
     end
     if (part == "all" || part == "snapshot") begin
       calibrate_summary();

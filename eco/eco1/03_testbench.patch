@@ -45,7 +45,7 @@
  def main():
 --- a/tb/tld_tb.sv
 +++ b/tb/tld_tb.sv
-@@ -1011,9 +1011,16 @@
+@@ -1038,9 +1038,16 @@
               snapshot_checked);
    endtask
  
@@ -62,7 +62,7 @@
    endtask
  
    // R3: lamp_tready low at random and for long stretches
-@@ -2128,6 +2135,7 @@
+@@ -2298,6 +2305,7 @@
        "halving":     run_halving();
        "overflow":    run_overflow();
        "duplicates_glints": run_duplicates_glints();
@@ -72,7 +72,7 @@
        default:       fail($sformatf("unknown test %s", test_name));
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -83,7 +83,8 @@
+@@ -86,7 +86,8 @@
                                              counts; engine 3's marker completes each frame, so the other
                                              drop counts come from the merge's registers
  duplicates_glints   duplicates,     \       duplicates across scales, history cleared at frame end, glints
@@ -82,7 +82,7 @@
  errors              errors,         \       short and long lines, early frame start, lines beyond ``H``, and
                      frame_cut               the AHB ERROR cases (below); then an early frame start at a line
                                              boundary, so the line store sends line 20 as zeros; with W = 64
-@@ -101,6 +102,12 @@
+@@ -104,6 +105,12 @@
                                              candidates below the band and a prune threshold above 255; a
                                              different bias table in every engine; a core reset as the map
                                              takes queued updates

@@ -1,7 +1,7 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-23 16:47:02.043757825 +0000
-+++ b/tb/README.rst	2026-12-23 17:01:28.657364821 +0000
-@@ -92,15 +92,20 @@
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -95,15 +95,20 @@
                                              issued, and the zero line reads them back to decide a peak on
                                              line 16
  scenes              class_limits,   \       peaks on the classifier's ratio limits (white with 16*C_g or
@@ -32,9 +32,9 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  The pixel rate is 1,000 times the pixels of the raw beats taken in a frame over the cycles from
 diff -ruN a/tb/tld_tb.sv b/tb/tld_tb.sv
---- a/tb/tld_tb.sv	2026-12-23 16:47:02.044425557 +0000
-+++ b/tb/tld_tb.sv	2026-12-23 17:01:23.789978397 +0000
-@@ -951,10 +951,11 @@
+--- a/tb/tld_tb.sv
++++ b/tb/tld_tb.sv
+@@ -978,10 +978,11 @@
      end
    endtask
  
@@ -50,7 +50,7 @@ diff -ruN a/tb/tld_tb.sv b/tb/tld_tb.sv
    task automatic run_scenes();
      longint start;
  
-@@ -967,6 +968,7 @@
+@@ -994,6 +995,7 @@
      run_case("class_limits");
      u_raw.pattern = u_raw.PATTERN_ALWAYS;
  
@@ -58,7 +58,7 @@ diff -ruN a/tb/tld_tb.sv b/tb/tld_tb.sv
      run_case("wide");
      run_case("tall");
  
-@@ -1011,6 +1013,11 @@
+@@ -1038,6 +1040,11 @@
               snapshot_checked);
    endtask
  
@@ -70,7 +70,7 @@ diff -ruN a/tb/tld_tb.sv b/tb/tld_tb.sv
    task automatic run_duplicates_glints();
      run_case("duplicates");
      run_case("glints");
-@@ -2130,6 +2137,7 @@
+@@ -2300,6 +2307,7 @@
        "duplicates_glints": run_duplicates_glints();
        "errors":      run_errors();
        "scenes":      run_scenes();
