@@ -6,7 +6,11 @@
 // The register file holds every field stable while the request is high, so the copies are
 // taken as qualified data. The load reads the engine words through a one-hot select, which
 // keeps the wide word mux short in the core cycle. If the request falls from the start of the load until three
-// cycles after the last word reaches the engines, the configuration is marked invalid.
+// cycles after the last word reaches the engines, the configuration is marked invalid. If it
+// falls later, in the clear pass, the loaded configuration stays valid and the clear pass ends
+// without an acknowledge, so that a request that rises again meanwhile starts a load of its own.
+// For the two cycles after the core reset the synchronizer does not yet show a pending
+// request, so frame starts are held then too.
 
 module commit_apply (
   input  wire         clk_core,
@@ -55,6 +59,7 @@ module commit_apply (
   localparam [2:0] STATE_CLEAR_START = 3'd3;
   localparam [2:0] STATE_CLEAR_WAIT  = 3'd4;
   localparam [2:0] STATE_ACKNOWLEDGE = 3'd5;
+  localparam [2:0] STATE_CLEAR_CUT   = 3'd6;
 
   // The last word reaches the engine ports two cycles after its load cycle, through the
   // capture register here and the spine register, and the request must hold three more.
@@ -64,6 +69,7 @@ module commit_apply (
   reg  [2:0]  settle_count;
   reg  [4:0]  load_word;
   reg         clear_requested;
+  reg  [1:0]  reset_settle;
   wire        request_sync;
   wire        start;
   wire        cut;
@@ -77,12 +83,13 @@ module commit_apply (
 
   assign start = (state == STATE_IDLE) & request_sync & boundary_idle;
   assign cut = ((state == STATE_LOAD) | (state == STATE_SETTLE)) & ~request_sync;
-  assign hold_frame_start = request_sync | (state != STATE_IDLE);
+  assign hold_frame_start = request_sync | (state != STATE_IDLE) | ~reset_settle[1];
 
   // sequence
   always @(posedge clk_core) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
+      reset_settle <= 2'b00;
       settle_count <= 3'd0;
       load_word <= 5'd0;
       load_select <= 32'd1;
@@ -90,6 +97,7 @@ module commit_apply (
       commit_acknowledge <= 1'b0;
       clear_start <= 1'b0;
     end else begin
+      reset_settle <= {reset_settle[0], 1'b1};
       clear_start <= 1'b0;
       case (state)
         STATE_IDLE: begin
@@ -128,11 +136,13 @@ module commit_apply (
         end
         STATE_CLEAR_START: begin
           clear_start <= 1'b1;
-          state <= STATE_CLEAR_WAIT;
+          state <= request_sync ? STATE_CLEAR_WAIT : STATE_CLEAR_CUT;
         end
-        STATE_CLEAR_WAIT: begin
+        STATE_CLEAR_WAIT, STATE_CLEAR_CUT: begin
           if (!clear_start && !clear_busy) begin
-            state <= STATE_ACKNOWLEDGE;
+            state <= (state == STATE_CLEAR_WAIT) ? STATE_ACKNOWLEDGE : STATE_IDLE;
+          end else if (!request_sync) begin
+            state <= STATE_CLEAR_CUT;
           end
         end
         default: begin

@@ -5,6 +5,13 @@
 // the last lane leaves. The sequencer keeps the pixel position, fills short lines and frames
 // that end early with zero pixels, discards the tail of long lines and every beat outside a
 // frame, and holds a first beat until the previous frame's markers are in.
+//
+// raw_tready rises only for a beat that was already valid in the cycle before, so the
+// sequencer knows from a register whether the beat that it is about to take is a first
+// beat: a valid beat holds until taken. A first beat is taken only where it starts a frame
+// at once (or is discarded while the configuration is invalid). One that arrives in mid-frame
+// stays at the port through the zero fill, and one that arrives before the start conditions
+// hold stays there until they do, so that a frame once started is never stalled inside.
 
 module raw_unpacker (
   input  wire        clk_core,
@@ -66,9 +73,10 @@ module raw_unpacker (
   reg         y_second_last;
   reg  [2:0]  flags_frame;
   reg  [1:0]  ready_quiet;
+  reg         port_valid;
+  reg         port_user;
 
   wire        take;
-  wire        start_ok;
   wire        classify;
   wire        class_early;
   wire        class_start;
@@ -115,16 +123,19 @@ module raw_unpacker (
   wire        pixel_lane3_next;
   wire        frame_end_next;
   wire        long_after_next;
+  wire        start_ok_next;
   wire        want_next;
 
   assign take = raw_tready & raw_tvalid;
-  assign start_ok = markers_done & ~hold_frame_start;
 
-  // beat classification
+  // Beat classification. A first beat is taken only under the start conditions, outside a
+  // frame, so it starts a frame or is discarded as it lands, whatever a commit request does
+  // after the decision to take it. A first beat that waits at the port in mid-frame ends the
+  // frame once the beat register is empty (early frame start).
   assign classify = beat_valid & ~beat_busy & ~fill;
-  assign class_early = classify & beat_user & in_frame;
-  assign class_start = classify & beat_user & ~in_frame & start_ok & config_valid;
-  assign class_drop_user = classify & beat_user & ~in_frame & start_ok & ~config_valid;
+  assign class_early = in_frame & ~fill & ~beat_valid & port_valid & port_user;
+  assign class_start = classify & beat_user & config_valid;
+  assign class_drop_user = classify & beat_user & ~config_valid;
   assign class_long = classify & ~beat_user & long_discard;
   assign class_pixels = classify & ~beat_user & ~long_discard & in_frame;
   assign class_drop = classify & ~beat_user & ~long_discard & ~in_frame;
@@ -196,7 +207,7 @@ module raw_unpacker (
       fill_next = 1'b1;
     end
 
-    if (classify & beat_user) begin
+    if ((classify & beat_user) | class_early) begin
       long_discard_next = 1'b0;
     end else if (class_long & beat_last) begin
       long_discard_next = 1'b0;
@@ -244,10 +255,12 @@ module raw_unpacker (
   end
 
   // Ready is registered, so it is set one cycle ahead from the state that the next cycle will
-  // hold: the beat register must be free by the end of that cycle, no fill may follow, and the
-  // beat that lands must either continue the frame or be allowed to start one. After each
-  // cycle with ready high it stays low for three, also when no beat was offered, so the
-  // stream switch never sees it high more than one cycle in four.
+  // hold and from the beat that waits at the port: the beat register must be free by the end
+  // of that cycle and no fill may follow; a beat without raw_tuser must continue the frame or
+  // its discarded tail, or be discarded outside a frame, and a first beat must find the
+  // previous frame's markers in and no commit pending or being applied. After each cycle with
+  // ready high it stays low for three, so the stream switch never sees it high more than one
+  // cycle in four.
   assign pixel_lane3_next = beat_busy_next & ~beat_discard_next & (beat_lane_next == 2'd3);
   assign release_next = ~beat_valid_next
                       | (beat_busy_next & (beat_lane_next == 2'd3) & ~(pixel_lane3_next & beat_last & ~x_last_next));
@@ -255,7 +268,10 @@ module raw_unpacker (
   assign frame_end_next = x_last_next
                         & ((fill_next & (y_last_next | fill_ends_frame_next)) | (pixel_lane3_next & y_last_next));
   assign long_after_next = long_discard_next | (pixel_lane3_next & x_last_next & ~beat_last);
-  assign want_next = (in_frame_next & ~frame_end_next) | long_after_next | (markers_done_next & ~hold_frame_start);
+  assign start_ok_next = markers_done_next & ~hold_frame_start;
+  assign want_next = port_valid
+                   & (port_user ? start_ok_next
+                                : ((in_frame_next & ~frame_end_next) | long_after_next | start_ok_next));
 
   // sequencer registers
   always @(posedge clk_core) begin
@@ -280,8 +296,10 @@ module raw_unpacker (
       y_last <= 1'b0;
       y_second_last <= 1'b0;
       markers_done <= 1'b1;
+      port_valid <= 1'b0;
     end else begin
       raw_tready <= ~raw_tready & (ready_quiet == 2'd0) & release_next & fill_clear_next & want_next;
+      port_valid <= raw_tvalid & ~raw_tready;
       if (raw_tready) begin
         ready_quiet <= 2'd2;
       end else if (ready_quiet != 2'd0) begin
@@ -316,6 +334,12 @@ module raw_unpacker (
       beat_last <= raw_tlast;
       beat_user <= raw_tuser;
     end
+  end
+
+  // The beat that waits at the port: valid in this cycle and not taken, so it is still there
+  // in the next.
+  always @(posedge clk_core) begin
+    port_user <= raw_tuser;
   end
 
   // Frame size, stable between commits. Both flags are low at x = 0 and y = 0 for any
@@ -371,6 +395,8 @@ module raw_unpacker (
     pixel_rows <= rows;
   end
 
-  assign frame_idle = ~in_frame & ~fill;
+  // A first beat counts as part of its frame from the cycle in which it is taken, so a commit
+  // cannot start between the decision to take it and the frame start.
+  assign frame_idle = ~in_frame & ~fill & ~raw_tready & ~(beat_valid & beat_user);
 
 endmodule
