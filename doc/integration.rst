@@ -189,17 +189,23 @@ event                           outcome
 ``rst_core_n`` alone            The core restarts with its configuration invalid, the map
                                 cleared and the frame number at 0. A pending commit stays
                                 pending and is applied once the core is out of reset. A
-                                snapshot in transfer is discarded and ``IRQ_STATUS.SNAPSHOT_LOST``
-                                is set.
+                                snapshot copied in ``hclk`` and not yet visible is discarded and
+                                ``IRQ_STATUS.SNAPSHOT_LOST`` is set; one whose request the
+                                ``hclk`` side has not yet seen is lost without a flag.
 ``hresetn`` alone               The registers return to their reset values, and the core keeps
-                                running with the configuration it has. A commit being applied
-                                is cut and the configuration becomes invalid. A snapshot not yet
+                                running with the configuration it has. A commit cut during its
+                                load, or within three cycles after it, leaves the configuration
+                                invalid; one cut later keeps the configuration it loaded and
+                                finishes its clear pass without an acknowledge, so a commit
+                                written after the reset is applied in full. A snapshot not yet
                                 taken is taken after the reset.
 both                            As after power-up, the configuration is invalid until a commit.
 ==============================  ================================================================
 
-After a core reset the line store takes raw tap beats and discards them until a commit
-completes, so the stream switch is never blocked. Software writes the configuration, writes 1
+After a core reset, while the configuration is invalid and no commit is pending or being
+applied, the line store takes raw tap beats and discards them, so the stream switch is never
+blocked. A frame whose first beat arrives while a commit is pending waits for it and is
+processed with it. Software writes the configuration, writes 1
 to ``CTRL.COMMIT``, and waits for ``STATUS.PENDING`` to read 0 and ``STATUS.CONFIG_VALID`` to read
 1 before it relies on lamps (the interface description, section Example). ``CONFIG_LOST`` in
 ``IRQ_STATUS`` reports a configuration that became invalid. The SRAMs are not reset. The map is

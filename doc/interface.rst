@@ -48,7 +48,8 @@ port                 dir    width   clock       function
 ===================  =====  ======  ==========  ==============================================
 
 Stream ports follow AXI4-Stream: a beat moves in a cycle with valid and ready high, valid never
-waits for ready, and a valid beat holds until taken. ``raw_tready`` and ``lamp_tvalid`` are low
+waits for ready, and a valid beat holds until taken. ``raw_tready`` rises only for a beat that
+was valid in the cycle before. ``raw_tready`` and ``lamp_tvalid`` are low
 from the first ``clk_core`` edge after the synchronized core reset is asserted until the edge
 after it is released.
 
@@ -66,7 +67,8 @@ both high) and changes nothing when any of these hold:
 * the address is not in the register map, including reserved words of an engine window;
 * ``ahb_hsize`` is not 2;
 * it writes a read-only register;
-* it writes a configuration register (marked C below) while a commit is pending.
+* it writes a configuration register (marked C below) while a commit is pending; a commit counts
+  as pending from the data phase of its ``CTRL.COMMIT`` write.
 
 An ERROR sets ``IRQ_STATUS.BUS_ERROR``.
 
@@ -83,15 +85,19 @@ offset   name                  access  fields
 =======  ====================  ======  ===================================================================
 0x000    ``ID``                RO      0x544C4401
 0x004    ``CTRL``              RW      0 ``COMMIT``: writing 1 starts a commit (ignored while one is pending);
-                                       reads as ``STATUS.PENDING``. 1 ``CLEAR``: the next commit also
-                                       clears the map; cleared when that commit completes
+                                       reads as ``STATUS.PENDING``. 1 ``CLEAR``: a commit with CLEAR
+                                       also clears the map. CLEAR reads as last written; a commit
+                                       uses the CLEAR written with its COMMIT, and CLEAR is reset
+                                       when a commit with CLEAR completes
 0x008    ``STATUS``            RO      0 ``PENDING`` commit pending; 1 ``SNAP_VALID`` a snapshot has arrived
                                        since ``hresetn``; 2 ``CONFIG_VALID`` the core's configuration is
                                        valid (synchronized)
 0x00C    ``IRQ_STATUS``        W1C     0 ``SNAPSHOT`` new snapshot; 1 ``BUS_ERROR`` an ERROR was given;
                                        2 ``SNAPSHOT_LOST`` a snapshot was cut by a core reset; 3 ``FRAME_ERROR``
                                        the new snapshot has an error or ``MISSED`` flag; 4 ``CONFIG_LOST``
-                                       ``CONFIG_VALID`` fell
+                                       ``CONFIG_VALID`` fell: a fall seen since ``hresetn``; a
+                                       configuration cut by ``hresetn`` sets no ``CONFIG_LOST``, since
+                                       ``STATUS.CONFIG_VALID`` restarts at 0
 0x010    ``IRQ_ENABLE``        RW      same bits as ``IRQ_STATUS``
 0x020    ``FRAME_SIZE``        RW C    11:0 width ``W`` (multiple of 4, 16 to 3,840); 27:16 height ``H``
                                        (16 to 4,095)
@@ -113,7 +119,7 @@ offset   name                  access  fields
 =======  ====================  ======  ===================================================================
 
 Fields not listed read as zero and ignore writes. The snapshot registers change only when a
-new snapshot arrives, all in the same ``hclk`` cycle.
+new snapshot arrives, all in the same ``hclk`` cycle, in which ``IRQ_STATUS.SNAPSHOT`` is set.
 
 Engine windows
 --------------
@@ -137,7 +143,8 @@ Snapshots and interrupt
 
 When the sweep has written a frame's summary beat, the frame's counters cross to ``hclk``
 and appear in the ``SNAP_*`` registers, with ``IRQ_STATUS.SNAPSHOT`` set. ``irq`` is high while
-``IRQ_STATUS & IRQ_ENABLE`` is not zero, and comes from a flop.
+``IRQ_STATUS & IRQ_ENABLE`` is not zero, and comes from a flop: it follows
+``IRQ_STATUS & IRQ_ENABLE`` one ``hclk`` cycle after they change.
 
 Outcomes where requests meet
 ============================
@@ -160,6 +167,8 @@ lamp stream held off across frames              the sweep pauses when the lamp F
                                                 and every lamp leaves in order
 a commit against a running frame                applied at the first idle frame boundary; the next frame's first
                                                 beat waits until it is applied
+a commit that reaches the core as a frame's     that frame runs whole with either the old or the new configuration,
+first beat arrives                              with no stall after its first beat
 AHB write to a C register while a commit        ERROR, and nothing changes
 is pending
 AHB write of ``CTRL.COMMIT`` while pending      OKAY, no effect
@@ -171,8 +180,10 @@ write to ``IRQ_STATUS`` in the cycle a bit is   the bit is set (setting wins)
 set
 a line shorter or longer than ``W``             filled with zeros or cut at ``W``; flag in the snapshot
 a frame longer than ``H``                       lines past ``H`` discarded up to the next first beat
-a first beat in mid-frame                       the frame ends at the current line, filled with zeros; flag in the
-                                                snapshot; the beat starts the next frame
+a first beat in mid-frame                       the frame ends at the current line, filled with zeros (where the
+                                                current line has no pixel yet, a whole line of zeros is added);
+                                                flag in the snapshot; the beat waits at the port and starts the
+                                                next frame
 ``rst_core_n`` alone                            see the specification's reset table
 ``hresetn`` alone                               see the specification's reset table
 ==============================================  =================================================================

@@ -47,7 +47,10 @@ The raw tap carries four 12-bit pixels per 64-bit beat. Pixel ``l`` of a beat is
 ``raw_tdata[16l+11:16l]``, and lane 0 is the leftmost pixel. Bits 15 to 12 of each lane are
 ignored. ``raw_tuser`` marks the first beat of a frame and ``raw_tlast`` the last beat of a line.
 The unpacker issues one pixel per cycle, so ``raw_tready`` is high at most one cycle in four
-while a line streams, and a source that is always valid sees no other stall inside a frame.
+while a line streams, and also while beats are discarded (before the first ``raw_tuser``, past
+``W``, past ``H``, configuration invalid). A source that is always valid sees no other stall
+inside a frame. ``raw_tready`` rises only for a beat that was valid in the cycle before, so the
+line store knows whether the beat that it takes is a first beat.
 
 White balance
 -------------
@@ -83,9 +86,10 @@ The line store takes the first beat of a frame only when all of these hold: the 
 taken all four end-of-frame markers of the previous frame, no commit is pending or being
 applied, and the configuration is valid. Until then ``raw_tready`` stays low for that beat. This
 keeps at most one frame in flight between the engines and the merge, so the marker slot of
-every engine FIFO is free when its marker arrives. While the configuration is invalid the
-line store takes beats and discards them, so the stream switch is not blocked, and sends no
-columns.
+every engine FIFO is free when its marker arrives. While the configuration is invalid and no
+commit is pending or being applied, the line store takes beats and discards them, so the stream
+switch is not blocked, and sends no columns. A frame whose first beat arrives while a commit is
+pending waits for it and is processed with it.
 
 Lines and frames that disagree with the programmed size are handled so that the geometry
 downstream stays that of the programmed frame:
@@ -96,14 +100,18 @@ event                                  action
 ``raw_tlast`` before ``W`` pixels      the rest of the line is filled with zero pixels (short line)
 more than ``W`` pixels in a line       pixels past ``W`` are discarded up to ``raw_tlast`` (long line)
 ``raw_tuser`` in mid-frame             the current line is filled with zeros and its last pixel
-                                       carries ``col_eof``; the beat with ``raw_tuser`` then waits
-                                       as the first beat of the next frame (early frame start)
+                                       carries ``col_eof``; where the current line has no pixel
+                                       yet, a whole line of zeros is added and ends the frame; the
+                                       beat with ``raw_tuser`` waits at the port as the first beat
+                                       of the next frame (early frame start)
 more than ``H`` lines                  lines after line ``H-1`` are discarded up to the next
                                        ``raw_tuser``
 beats before the first ``raw_tuser``   discarded
 =====================================  ===========================================================
 
-Each of the three named errors sets its flag in the frame's snapshot. Filling takes one cycle a
+Each of the three named errors sets its flag in the frame's snapshot. The long-line flag is set
+when the first excess beat is discarded, so the excess of a frame's last line that arrives after
+that frame's markers are in is flagged in the next frame's snapshot. Filling takes one cycle a
 pixel with ``raw_tready`` low.
 
 Scale engine
@@ -376,8 +384,9 @@ bits       lamp beat                                   summary beat
 63:0       record ``R'``                               lamp count in 15:0
 71:64      ``tx``                                      zero
 76:72      ``ty``                                      zero
-81:80      color: the largest class count, ties to     zero
-           red, then amber, then white; 0 if all zero
+81:80      color: the largest class count of ``R'``,     zero
+           ties to red, then amber, then white; 0 if
+           all zero
 111:96     frame number                                frame number
 127        0                                           1
 other      zero                                        zero
@@ -464,10 +473,16 @@ event                           outcome
 ``rst_core_n`` alone            the core restarts: configuration invalid, map cleared, frame
                                 number 0; ``STATUS.CONFIG_VALID`` reads 0 in ``hclk``; a pending
                                 commit stays pending and is applied once the core is out of
-                                reset; a snapshot in transfer is discarded and flagged
+                                reset; a snapshot copied in ``hclk`` and not yet visible is
+                                discarded and ``SNAPSHOT_LOST`` set; one whose request the
+                                ``hclk`` side has not yet seen is lost without a flag; the next
+                                snapshot has ``MISSED`` clear
 ``hresetn`` alone               registers return to their reset values; the core keeps
-                                running with the configuration it has; a commit being
-                                applied is cut and the configuration becomes invalid; a
+                                running with the configuration it has; a commit cut during
+                                its load, or within three cycles after it, leaves the
+                                configuration invalid; one cut later keeps the configuration
+                                it loaded and finishes its clear pass without an acknowledge,
+                                so a commit written after the reset is applied in full; a
                                 snapshot not yet taken is taken after the reset
 both                            as after power-up: configuration invalid until a commit
 ==============================  ================================================================
@@ -483,7 +498,9 @@ The commit request rises in ``hclk`` on the ``CTRL.COMMIT`` write. The core appl
 raises the acknowledge, and the request and the acknowledge then fall in turn. If the
 synchronized request falls at any time from the start of the load until three cycles after its
 end, which only a reset of ``hclk`` alone can cause, the core marks the configuration invalid
-and sends no columns until a complete commit.
+and sends no columns until a complete commit. If it falls later, in the clear pass, the loaded
+configuration stays valid, the clear pass finishes, and the core returns to idle without an
+acknowledge.
 
 The snapshot request rises in ``clk_core`` when the summary beat is written. The ``hclk`` side copies
 the snapshot into a holding register, waits three cycles with the synchronized request still
