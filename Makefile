@@ -232,6 +232,7 @@ FORCE:
 include tools/equiv.mk
 include checks/checks.mk
 include tools/xcheck.mk
+include tools/latency.mk
 include eco/eco.mk
 include flow/grade.mk
 include flow/handoff.mk
