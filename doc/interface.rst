@@ -135,8 +135,11 @@ Commit
 The configuration written over AHB reaches the core only with a commit. Writing 1 to
 ``CTRL.COMMIT`` sets ``PENDING``. The core applies the commit at the next frame boundary where the
 whole pipeline is idle, holding the first beat of the next frame until it is done, and
-``PENDING`` falls a few ``hclk`` cycles after the core has acknowledged. After ``rst_core_n`` the
-configuration is invalid until a commit completes.
+``PENDING`` falls a few ``hclk`` cycles after the core has acknowledged. On an idle pipeline
+``PENDING`` reads 0 about 6 ``hclk`` cycles plus 44 ``clk_core`` cycles after the data phase of
+the ``CTRL.COMMIT`` write, and 6 ``hclk`` cycles plus 1,015 ``clk_core`` cycles with ``CLEAR``:
+22 and 375 ``hclk`` cycles at 909 ps, 21 and 344 at 833 ps (commit latency probe run record).
+After ``rst_core_n`` the configuration is invalid until a commit completes.
 
 Snapshots and interrupt
 -----------------------
