@@ -653,7 +653,7 @@ may invert.
 RTL freeze
 ==========
 
-The RTL is frozen as it stands at commit 0b6d326, the last commit that changed ``rtl/``. The
+The RTL is frozen as it stands at commit 75c61bb, the last commit that changed ``rtl/``. The
 README names the commit that declared the freeze. From then on an RTL change needs a reason
 from a report, a review or a failing test, written in its commit message. Figures at freeze,
 from the engine's whole sign-off (run record 004) and the top's (run record 119):
