@@ -8,7 +8,8 @@ and later come from faults found while the specification, the design and its lay
 rows G1 to G3 from a review of the top's power grid of row D5, rows G4 to G7 from the same
 review of the M8 and M9 grid that replaced it, and rows G8 to G10 from the top's last global
 routes and clock checks. Row M1 lists a known weakness of the bench, rows E1 to E6 come from
-faults found while the late changes were made, and rows P1 and P2 from the 1.2 GHz grade's first builds.
+faults found while the late changes were made, rows F1 and F2 from bench runs at the ports after
+the freeze, and rows P1 and P2 from the 1.2 GHz grade's first builds.
 Each row names the run or test that covers it. Bench runs are the ``+test=`` runs of the
 top-level testbench; model tests are in ``tests/model``.
 
@@ -150,10 +151,12 @@ G11    medium    The tree builder balances each engine clock pin by    A buffer 
                  in flat timing a port path that counts from the       port path keeps 1.15 ps of hold at FF, a thin
                  mean arrival over both levels missed hold at FF by    margin listed in the README.
                  0.8 ps.
-M1     low       Six mutants survive the bench (top 7, 11, 24, 94;     No legal stimulus shows them at the ports. Engine     mutant proof run records;
-                 engine 99, 104). Each is argued invisible at the      99 and 104 and top 11 are now proved equal, as top    ``make formal``; top 7, 24 and 94
-                 ports, but not proved.                                20 and 91 were (``make formal``). Top 24 is proved    open weakness
-                                                                       only in part, and top 7, 24 and 94 stay open.
+M1     low       Six mutants survive the bench (top 7, 11, 24, 94;     No legal stimulus shows the first six at the ports.   mutant proof run records; make
+                 engine 99, 104). Each is argued invisible at the      Engine 99 and 104 and top 11 are now proved equal,    formal; top 7, 24, 94 and 108 open
+                 ports, but not proved. With the first-beat gate of    as top 20 and 91 were (make formal). Top 24 is        weakness
+                 row F1 top 108 survives too: the first excess beat    proved only in part. Top 108 is seen at raw_tready,
+                 of a frame's last long line is taken one cycle        but no check of the bench times discarded beats. Top
+                 later.                                                7, 24, 94 and 108 stay open.
 E1     medium    Change 1 with one halving mux at the map's queue      The mux sits in cycle 3 of each bank on the           change 1's sign-off (``tld_eco1``),
                  entry: its 16 nets fan out to the entries of four     registered addend, and the stage pays one mux out     ``make stage-margin`` on its
                  queues on the routed top, and the change leaves the   of its margin.                                        databases
@@ -178,6 +181,21 @@ E6     medium    On the new base the old decode (a NAND2 driving all   Each sele
                  16 muxes of a bank at a 165 ps slew) left the         two from the other, with a pair of selects for each   sign-off of ``tld_eco1``
                  score-update stage at -76.6 ps, because bank 2's      half of the mux (88 cells).
                  addend already had only 210.9 ps.
+F1     high      The line store raised raw_tready a cycle ahead        raw_tready rises only for a beat valid in the cycle   bench errors (every run checks that
+                 without knowing the beat, so a first beat was taken   before, so its raw_tuser is known. A first beat is    an always-valid source sees no stall
+                 as the continuation of a frame or of a long line's    taken only under the start conditions and is not      inside a frame), resets and
+                 excess, or by a start decision that a commit request  judged again. In mid-frame it waits at the port       reset_window commit (run 149)
+                 arriving one cycle later overturned, and after a      through the zero fill. The line store is not idle
+                 core reset before the request synchronizer showed a   from the take to the frame start, and frame starts
+                 pending commit. The beat then waited in the beat      are held for two cycles after the core reset.
+                 register and the frame stalled after its first beat
+                 (105 to 3,932 cycles).
+F2     high      hresetn in a commit's clear pass dropped the          A request that falls in the clear pass keeps the      bench reset_window commit (run 149)
+                 request, and the acknowledge state then took a new    loaded configuration valid, lets the pass finish and
+                 request, written after the reset, as done. PENDING    returns to idle without an acknowledge, so the new
+                 fell without a load, and the core kept the cut        request starts a full load. Both handshakes wait for
+                 commit's configuration.                               the other side's signal to fall before a new
+                                                                       request.
 P1     medium    At 833 ps the map's 256x256 macros take 5.5 mW        None. The grid stays as it is on M8 and M9, and the   sign-off ``ir`` of ``tld_1200``
                  instead of 5.0, and the top's worst drop lies on      grade's drop is judged by sign-off at the scaled      (1.94% VDD, runs 145 and 148)
                  their rails: scaled from 1.78%, it reaches about      macro powers. Widening the M9 straps is the
