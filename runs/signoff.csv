@@ -43,19 +43,19 @@ scale_engine_eco2,timed_endpoints,24472
 scale_engine_eco2,wire_length_um,143253
 tld,bench_cycles,135252
 tld,bench_pixel_rate_permille,1000
-tld,cell_area_um2,9368.07
+tld,cell_area_um2,9325.13
 tld,core_area_um2,171440
 tld,die_area_um2,176801
 tld,excepted_endpoints,11668
 tld,exceptions,19
-tld,hold_slack_ns,0.008166
+tld,hold_slack_ns,0.00912
 tld,max_delays_ns,21.209
 tld,period_ns,0.909
-tld,power_mw,282.267
-tld,setup_slack_ns,0.07081
-tld,synth_cells,39383
-tld,timed_endpoints,52894
-tld,wire_length_um,841143
+tld,power_mw,281.951
+tld,setup_slack_ns,0.1195
+tld,synth_cells,40302
+tld,timed_endpoints,52910
+tld,wire_length_um,834171
 tld_1200,bench_cycles,135253
 tld_1200,bench_pixel_rate_permille,1000
 tld_1200,cell_area_um2,9470.7
@@ -73,19 +73,19 @@ tld_1200,timed_endpoints,52894
 tld_1200,wire_length_um,847360
 tld_eco1,bench_cycles,135252
 tld_eco1,bench_pixel_rate_permille,1000
-tld_eco1,cell_area_um2,9379.74
+tld_eco1,cell_area_um2,9336.8
 tld_eco1,core_area_um2,171440
 tld_eco1,die_area_um2,176801
 tld_eco1,excepted_endpoints,11668
 tld_eco1,exceptions,19
-tld_eco1,hold_slack_ns,0.007164
+tld_eco1,hold_slack_ns,0.009119
 tld_eco1,max_delays_ns,21.209
 tld_eco1,period_ns,0.909
-tld_eco1,power_mw,282.283
-tld_eco1,setup_slack_ns,0.07081
-tld_eco1,synth_cells,39523
-tld_eco1,timed_endpoints,52894
-tld_eco1,wire_length_um,843681
+tld_eco1,power_mw,281.967
+tld_eco1,setup_slack_ns,0.1195
+tld_eco1,synth_cells,39571
+tld_eco1,timed_endpoints,52910
+tld_eco1,wire_length_um,835259
 tld_eco2,bench_cycles,135252
 tld_eco2,bench_pixel_rate_permille,1000
 tld_eco2,cell_area_um2,9368.07
