@@ -656,23 +656,23 @@ RTL freeze
 The RTL is frozen as it stands at commit 75c61bb, the last commit that changed ``rtl/``. The
 README names the commit that declared the freeze. From then on an RTL change needs a reason
 from a report, a review or a failing test, written in its commit message. Figures at freeze,
-from the engine's whole sign-off (run record 004) and the top's (run record 119):
+from the engine's whole sign-off (run record 004) and the top's (run record 149):
 
 ======================  ===============================  ===============================
 figure                  engine (``scale_engine``)        top (``tld``)
 ======================  ===============================  ===============================
-synthesized cells       20,734 (``TAPS = 7``)            39,383, engines apart
-placed cells            24,450                           65,949
+synthesized cells       20,734 (``TAPS = 7``)            40,302, engines apart
+placed cells            24,450                           60,621
 die                     206.28 x 103.14 um               433.08 x 408.24 um
 core                    197.64 x 98.82 um (2:1)          424.44 x 403.92 um
-utilization at start    46.16% (46.08% at sizing)        78.17%
-utilization routed      50.4%                            80.4%
+utilization at start    46.16% (46.08% at sizing)        78.21%
+utilization routed      50.4%                            80.2%
 ======================  ===============================  ===============================
 
 Utilization is the cells', taps' and macros' area over the core's; at start it counts the
 synthesized netlist's cells and the macros (the floorplan measure, run record 120), and the
 engine outline was derived at 46.08% from the sizing netlist. The whole block has
-122,319 synthesized cells, four engines and the top. The top's channels and spine are 11.88
+123,238 synthesized cells, four engines and the top. The top's channels and spine are 11.88
 um wide.
 
 Late changes
