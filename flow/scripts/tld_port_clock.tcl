@@ -7,8 +7,11 @@
 # leaves came out up to 49 ps early at the slow corner. Each leaf that clocks
 # port registers more than PORT_CLOCK_WINDOW ps ahead of the mean gets a buffer
 # in front of those registers alone, placed at their centre, and the arrivals
-# are measured again; at most PORT_CLOCK_ROUNDS buffers deep. Late registers
-# are left to the tree. Times are the slow corner's, in ps.
+# are measured again; at most PORT_CLOCK_ROUNDS buffers deep. Where
+# PORT_CLOCK_LATE_WINDOW is set, a leaf that clocks a port register more than
+# that late is first fed from one level higher, and the early rounds then
+# bring its port registers back towards the mean. Times are the slow
+# corner's, in ps.
 
 set window $::env(PORT_CLOCK_WINDOW)
 set rounds $::env(PORT_CLOCK_ROUNDS)
@@ -100,6 +103,61 @@ proc mean_arrival {} {
 
 set port_clocks [port_register_clocks]
 utl::info FLW 981 "[llength $port_clocks] clk_core registers on the stream and scan ports' paths"
+
+# Late leaves up one level of the tree
+# A leaf that clocks a port register more than PORT_CLOCK_LATE_WINDOW late
+# has its buffer fed from the net above its parent buffer. Only buffers are
+# passed over: behind a clock gate or an inverter the leaf stays, since the
+# net above would clock it ungated or in the other phase.
+proc buffer_input {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            return NULL
+        }
+        return [$driver findITerm A]
+    }
+    return NULL
+}
+
+if {[info exists ::env(PORT_CLOCK_LATE_WINDOW)] && $::env(PORT_CLOCK_LATE_WINDOW) ne ""} {
+    set late_window $::env(PORT_CLOCK_LATE_WINDOW)
+    for {set round 1} {$round <= $rounds} {incr round} {
+        estimate_parasitics -placement
+        set mean [mean_arrival]
+
+        # Arrivals are read before any move, since a move changes the loads
+        # of the nets above.
+        set late_leaves [dict create]
+        foreach pin $port_clocks {
+            if {[get_property $pin arrival_max_rise] - $mean > $late_window} {
+                dict set late_leaves [get_full_name [get_nets -of_objects $pin]] 1
+            }
+        }
+        set moved 0
+        set kept 0
+        foreach leaf_name [dict keys $late_leaves] {
+            set leaf_input [buffer_input [[ord::get_db_block] findNet $leaf_name]]
+            set parent_input NULL
+            if {$leaf_input ne "NULL" && [$leaf_input getNet] ne "NULL"} {
+                set parent_input [buffer_input [$leaf_input getNet]]
+            }
+            if {$parent_input eq "NULL" || [$parent_input getNet] eq "NULL"} {
+                incr kept
+                continue
+            }
+            set above [$parent_input getNet]
+            $leaf_input disconnect
+            $leaf_input connect $above
+            incr moved
+        }
+        utl::info FLW 983 "late round $round: $moved leaves fed one level higher, $kept kept"
+        if {!$moved} {
+            break
+        }
+    }
+}
 
 for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement

@@ -8,3 +8,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../tld/config.mk
 
 # Constraints
 export CLK_CORE_PERIOD = 833
+
+# Port registers within 5% of 833 ps (41.65 ps) of the mean: five leaves of
+# the lamp FIFO's output registers and a chain end in the map came out up to
+# 43 ps late after the tree, 47 ps once routed
+export PORT_CLOCK_LATE_WINDOW = 30
