@@ -26,7 +26,7 @@ level              instances  macros                               signals      
                               8 ``fakeram7_256x256``
 =================  =========  ===================================  ===========  ==============
 
-The block holds 30 SRAM macros. Synthesis gives 20,734 cells per engine and 39,383 at the top
+The block holds 30 SRAM macros. Synthesis gives 20,734 cells per engine and 40,302 at the top
 (runs 001 and 124). The top's grid covers the outline on M8 and M9, and its abstract is
 written with the occupied layers bloated, so no chip wiring crosses the block.
 
@@ -113,12 +113,12 @@ The static IR-drop limit of 3% per rail is shared out between the levels, since 
 =================  ================  ============  ============  =====
 level              share of the 3%   VDD           VSS           run
 =================  ================  ============  ============  =====
-``scale_engine``   1%                0.39%         0.48%         142
-``tld``            2% (14 mV)        1.78%         1.61%         142
-both, added        3%                2.17%         2.09%         142
+``scale_engine``   1%                0.39%         0.48%         149
+``tld``            2% (14 mV)        1.77%         1.61%         149
+both, added        3%                2.16%         2.09%         149
 =================  ================  ============  ============  =====
 
-On the sustained workload the top takes 282.3 mW and each engine 38.5 mW (run 142). The
+On the sustained workload the top takes 282.0 mW and each engine 38.5 mW (run 149). The
 analysis assumes 5 mW per 256x256, 4 mW per 2048x39 and 3 mW per 256x128 macro, so the power
 and drop figures are estimates.
 
@@ -145,13 +145,13 @@ skew bound of 40 ps at the top and 30 ps in the engine.
 ========================================  ================================  =====
 figure, SS, routed                        value                             run
 ========================================  ================================  =====
-register pins in the flat clock report    32,175                            142
-insertion delay, flat                     490.8 to 574.0 ps (mean 538.6)    142
-skew, flat                                83.2 ps                           142
-engines' mean against the top's           14.5 to 17.0 ps ahead             142
-engine clock pins, flat                   311.0 to 313.5 ps                 142
-port register skew, top (limit 45.45)     23.1 ps, 0 of 173 over            142
-port register skew, engine                7.2 ps                            142
+register pins in the flat clock report    32,179                            149
+insertion delay, flat                     393.8 to 482.1 ps (mean 457.6)    149
+skew, flat                                88.3 ps                           149
+engines' mean against the top's           12.7 to 13.1 ps later             149
+engine clock pins, flat                   239.1 to 239.5 ps                 149
+port register skew, top (limit 45.45)     23.0 ps, 0 of 176 over            149
+port register skew, engine                7.2 ps                            149
 ========================================  ================================  =====
 
 The timing views carry the latency from the clock pin to the registers and no source latency.
@@ -237,20 +237,18 @@ budgets.
 ===========================  ================  ================  =====
 figure                       ``scale_engine``  ``tld``           run
 ===========================  ================  ================  =====
-setup, func, SS              +21.7 ps          +70.8 ps          142
-hold, func, SS               +25.2 ps          +19.3 ps          142
-hold, func, FF               +9.1 ps           +8.2 ps           142
-setup, shift, SS             +6,242 ps         +5,777 ps         142
+setup, func, SS              +21.7 ps          +119.5 ps         149
+hold, func, SS               +25.2 ps          +27.1 ps          149
+hold, func, FF               +9.1 ps           +9.1 ps           149
+setup, shift, SS             +6,242 ps         +5,922 ps         149
 ===========================  ================  ================  =====
 
-Flat timing of both levels together gives +21.7 ps setup and +19.3 ps hold at SS in
-functional mode, +1.15 ps hold at FF in functional mode, and +5,785 ps setup, +19.3 ps hold at
-SS and +1.15 ps hold at FF in shift mode (run 144). The revisions give +0.80 ps (eco1) and
-+1.57 ps (eco2) of hold at FF in both modes. Flat hold at FF thus keeps far less than each
-level's own sign-off (7.2 to 9.1 ps). The worst flat path is the port path ``lamp_tready`` to
-``u_map.u_lamps.out_valid``. Its input delay counts from a clock arrival of 282.6 ps, and its
-flop is clocked at 332.6 ps, 28 ps after the mean of all register pins in the flat session
-(304.8 ps). Paths across the partition boundary keep +16.2 ps and more at FF.
+Flat timing of both levels together gives +21.7 ps setup and +25.2 ps hold at SS in
+functional mode, +9.09 ps hold at FF in functional mode, and +5,910 ps setup, +25.2 ps hold at
+SS and +9.09 ps hold at FF in shift mode (run 149). The worst flat paths lie inside the
+engines: a tap product of the horizontal filter at SS, and at FF a scan link between two of the
+engine's configuration registers, which the engine's own sign-off gives +9.1 ps. Paths across
+the partition boundary keep +34.2 ps and more at FF.
 
 Hand-off constraints
 --------------------
@@ -294,7 +292,7 @@ Scan
 Each engine has four ``clk_core`` chains. The top has 16 ``clk_core`` chains on bits 15 to 0 of
 ``scan_in`` and ``scan_out`` and two ``hclk`` chains on bits 16 and 17. Top chain ``4e + c``
 enters chain ``c`` of engine ``e`` straight from its pin and then runs through a share of the
-top's ``clk_core`` flops. The 18 top chains hold 34,797 flops (run 142). At first synthesis the
+top's ``clk_core`` flops. The 18 top chains hold 34,801 flops (run 149). At first synthesis the
 ``clk_core`` chains held 2,010 to 2,012 flops each and the two ``hclk`` chains 1,312 (the
 design review, row D4). Chains never mix clocks and never end on a synchronizer's first
 stage, and the reset synchronizer flops are the only flops off the chains. In shift mode
@@ -398,10 +396,8 @@ tree sees behind the block's ``clk_core`` pin (the grade's clock report, run 148
 Known limits
 ============
 
-* Three mutants survive the testbench and are neither caught nor proved equal (top 7, 24 and
-  94, run 143, and the design review, row M1).
-* Flat hold at FF keeps only 0.80 to 1.57 ps over the three revisions (run 144), on the port
-  path from ``lamp_tready`` to the lamp FIFO's ``out_valid``.
+* Four mutants survive the testbench and are neither caught nor proved equal (top 7, 24, 94
+  and 108, runs 143 and 149, and the design review, row M1).
 * The hand-off constraints were loaded into OpenSTA only, and only with sequential libraries
   whose clock gates lose the ``SE`` condition described above.
 * The SRAM views are typical only. Their 218 ps clock-to-output stays fixed at every corner,

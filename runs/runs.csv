@@ -75,3 +75,4 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,note
 146,all,make signoff with the grade from a clean clone of e782403 (cut off),17.1,0,5.6,0,0,,,"27 of 36 steps passed before the machine stopped during eco2-top-signoff; 1.1 GHz layouts byte-identical to release 2.1; grade engine SIGNOFF PASS (+17.1/+5.6 ps), grade top SIGNOFF PASS (+34.9/+8.6 ps, IR 1.94%/1.77%, 78,241 cells, 17,291 hold cells); grade flat func SS setup +7.06 ps, FF hold +6.09 ps; engine releases PASS, top releases not finished"
 147,top,SRAM clock taps of the grade (scratch build of 44a5fb7),34.4,0,,,,62538,,"tap walk passes inverters and keeps in-phase nets; grade top SRAM lead 2.8 to 56.8 ps (was 107 to 161), hold cells 1,005 (was 17,291), placed cells 62,538 (was 78,241); 1.1 GHz layouts and grade engine unchanged; flow figures only"
 148,all,make signoff with the grade from a clean clone of 37b255f and release 3.0,17.1,0,5.6,0,0,,,"36 steps pass in 185 min; 1.1 GHz layouts byte-identical to release 2.1 and their figures unchanged; grade engine SIGNOFF PASS (+17.1/+5.6 ps, 23,411 cells, 999 hold cells), grade top SIGNOFF PASS (+41.2/+9.6 ps, IR 1.94%/1.77%, 62,538 cells, 1,005 hold cells, layout a13cb5f0); grade flat func SS setup +17.09 ps, FF hold +6.09 ps; power 42.26 / 309.38 mW; SLVT 8.6% of the block; signoff --release PASS on all seven configurations (release 3.0, commit 3935d72)"
+149,all,first-beat gate and commit handshake; make signoff from a clean clone of 66a2316 (stopped),119.5,0,9.1,0,0,60621,,"top RTL mended (75c61bb): errors, resets and reset_window commit fail before and pass after in both simulators at 0.909 and 0.833 ns; 24 of 25 steps run passed, grade top failed port skew 46.88 ps against 41.65 ps (chain 12 end), stopped after the eco1 top; engines byte-identical to release 3.0; base top setup +119.5 ps, hold +9.1 ps (FF), 469 hold cells, 281.95 mW, IR 1.77%/1.61%; flat FF hold +9.09 ps; top mutant 108 survives"
