@@ -58,19 +58,19 @@ tld,timed_endpoints,52910
 tld,wire_length_um,834171
 tld_1200,bench_cycles,135253
 tld_1200,bench_pixel_rate_permille,1000
-tld_1200,cell_area_um2,9470.7
+tld_1200,cell_area_um2,9365.03
 tld_1200,core_area_um2,171440
 tld_1200,die_area_um2,176801
 tld_1200,excepted_endpoints,11668
 tld_1200,exceptions,19
-tld_1200,hold_slack_ns,0.0096
+tld_1200,hold_slack_ns,0.008928
 tld_1200,max_delays_ns,21.133
 tld_1200,period_ns,0.833
-tld_1200,power_mw,309.377
-tld_1200,setup_slack_ns,0.041204
-tld_1200,synth_cells,39726
-tld_1200,timed_endpoints,52894
-tld_1200,wire_length_um,847360
+tld_1200,power_mw,309.625
+tld_1200,setup_slack_ns,0.0546
+tld_1200,synth_cells,39679
+tld_1200,timed_endpoints,52910
+tld_1200,wire_length_um,839026
 tld_eco1,bench_cycles,135252
 tld_eco1,bench_pixel_rate_permille,1000
 tld_eco1,cell_area_um2,9336.8
@@ -88,16 +88,16 @@ tld_eco1,timed_endpoints,52910
 tld_eco1,wire_length_um,835259
 tld_eco2,bench_cycles,135252
 tld_eco2,bench_pixel_rate_permille,1000
-tld_eco2,cell_area_um2,9368.07
+tld_eco2,cell_area_um2,9325.13
 tld_eco2,core_area_um2,171440
 tld_eco2,die_area_um2,176801
 tld_eco2,excepted_endpoints,11668
 tld_eco2,exceptions,19
-tld_eco2,hold_slack_ns,0.008166
+tld_eco2,hold_slack_ns,0.00912
 tld_eco2,max_delays_ns,21.209
 tld_eco2,period_ns,0.909
-tld_eco2,power_mw,282.373
-tld_eco2,setup_slack_ns,0.07081
-tld_eco2,synth_cells,39383
-tld_eco2,timed_endpoints,52894
-tld_eco2,wire_length_um,841143
+tld_eco2,power_mw,282.057
+tld_eco2,setup_slack_ns,0.1195
+tld_eco2,synth_cells,40302
+tld_eco2,timed_endpoints,52910
+tld_eco2,wire_length_um,834171
