@@ -9,7 +9,7 @@ rows G1 to G3 from a review of the top's power grid of row D5, rows G4 to G7 fro
 review of the M8 and M9 grid that replaced it, and rows G8 to G10 from the top's last global
 routes and clock checks. Row M1 lists a known weakness of the bench, rows E1 to E6 come from
 faults found while the late changes were made, rows F1 and F2 from bench runs at the ports after
-the freeze, and rows P1 and P2 from the 1.2 GHz grade's first builds.
+the freeze, and rows P1 to P3 from the 1.2 GHz grade's builds.
 Each row names the run or test that covers it. Bench runs are the ``+test=`` runs of the
 top-level testbench; model tests are in ``tests/model``.
 
@@ -144,13 +144,13 @@ G10    medium    Sign-off holds every clk_core register on a port      The step 
                  port clock step held only the stream ports'
                  registers, and a chain that ended on an early leaf
                  missed by 14 ps.
-G11    medium    The tree builder balances each engine clock pin by    A buffer at each engine clock pin after the tree,     flat timing and clock report of
-                 its view's latency at zero slew, that of the          ahead of the hold repair (29 ps aimed at SS on the    the base (``make flat-timing``,
-                 engine's latest registers. The engines' registers     placement estimate, 20 ps once routed). The engines   ``make clock-report``)
-                 came out 28 to 30 ps ahead of the top's at SS, and    now lead by 14.5 to 17 ps at SS. The worst flat
-                 in flat timing a port path that counts from the       port path keeps 1.15 ps of hold at FF, a thin
-                 mean arrival over both levels missed hold at FF by    margin listed in the README.
-                 0.8 ps.
+G11    medium    The tree builder balances each engine clock pin by    A buffer at each engine clock pin after the tree,     flat timing and clock report of the
+                 its view's latency at zero slew, that of the          ahead of the hold repair (29 ps aimed at SS on the    base and the grade (make flat-timing,
+                 engine's latest registers. The engines' registers     placement estimate, 20 ps once routed). On the        make clock-report, run 150)
+                 came out 28 to 30 ps ahead of the top's at SS, and    current tops the engines' registers come 12.7 to
+                 in flat timing a port path that counts from the mean  13.1 ps after the top's at SS, and 36.0 to 41.0 ps
+                 arrival over both levels missed hold at FF by 0.8     in the grade. Flat hold at FF keeps +9.09 ps, and
+                 ps.                                                   +6.09 ps in the grade, both inside the engines.
 M1     low       Six mutants survive the bench (top 7, 11, 24, 94;     No legal stimulus shows the first six at the ports.   mutant proof run records; make
                  engine 99, 104). Each is argued invisible at the      Engine 99 and 104 and top 11 are now proved equal,    formal; top 7, 24, 94 and 108 open
                  ports, but not proved. With the first-beat gate of    as top 20 and 91 were (make formal). Top 24 is        weakness
@@ -196,16 +196,22 @@ F2     high      hresetn in a commit's clear pass dropped the          A request
                  fell without a load, and the core kept the cut        request starts a full load. Both handshakes wait for
                  commit's configuration.                               the other side's signal to fall before a new
                                                                        request.
-P1     medium    At 833 ps the map's 256x256 macros take 5.5 mW        None. The grid stays as it is on M8 and M9, and the   sign-off ``ir`` of ``tld_1200``
-                 instead of 5.0, and the top's worst drop lies on      grade's drop is judged by sign-off at the scaled      (1.94% VDD, runs 145 and 148)
-                 their rails: scaled from 1.78%, it reaches about      macro powers. Widening the M9 straps is the
-                 1.96% of VDD, so the top's 2% would hold by less      reserve, within the 1.7 um that the deck allows at
-                 than a tenth of a point.                              the 2.7 um pitch.
-P2     medium    The grade's first whole sign-off passed with 17,291   The walk passes inverters as well as buffers, keeps   make grade-hold-buffers (1,005 hold
-                 hold cells in the top, 15,535 of them on paths from   only nets in the clock's own phase, and stops with    cells, SRAM lead 2.8 to 56.8 ps, run
-                 the 14 top SRAMs, whose clock came 107 to 161 ps      an error when a macro is offered no tap but the       148); the stop seen to fail on the
-                 ahead of the registers that feed them: the tap        root. The 1.1 GHz layouts and the grade's engine are  old walk (run 147)
+P1     medium    At 833 ps the map's 256x256 macros take 5.5 mW        None. The grid stays as it is on M8 and M9, and the   sign-off ir of tld_1200 (1.95% VDD,
+                 instead of 5.0, and the top's worst drop lies on      grade's drop is judged by sign-off at the scaled      run 150)
+                 their rails: scaled from 1.78%, it reaches about      macro powers. Widening the M9 straps is the reserve,
+                 1.96% of VDD, so the top's 2% would hold by less      within the 1.7 um that the deck allows at the 2.7 um
+                 than a tenth of a point.                              pitch.
+P2     medium    The grade's first whole sign-off passed with 17,291   The walk passes inverters as well as buffers, keeps   make grade-hold-buffers (892 hold
+                 hold cells in the top, 15,535 of them on paths from   only nets in the clock's own phase, and stops with    cells, SRAM lead -13.2 to 56.9 ps,
+                 the 14 top SRAMs, whose clock came 107 to 161 ps      an error when a macro is offered no tap but the       run 150); the stop seen to fail on
+                 ahead of the registers that feed them: the tap        root. The 1.1 GHz layouts and the grade's engine are  the old walk (run 147)
                  script's walk down the register tree stopped at the   unchanged.
                  inverter under the root buffer, so every macro was
                  tapped from the root net.
+P3     medium    On the mended top RTL the grade's top failed port     Where a window for late registers is set, each leaf   sign-off clocks of tld_1200 (port
+                 skew by 5.2 ps (46.88 ps against 41.65 ps) at the     that clocks a port register more than that late is    skew 28.7 ps, run 150)
+                 last flop of scan chain 12. The port clock step       fed from the net above its parent buffer, which adds
+                 brought only early leaves to the mean, and after the  one buffer input there. The grade sets 30 ps, and
+                 tree five leaves clocked port registers up to 43.1    the 1.1 GHz tops none.
+                 ps late.
 =====  ========  ====================================================  ====================================================  =====================================

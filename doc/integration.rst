@@ -79,7 +79,7 @@ lamp stream              131   309.9 to 341.1  ``lamp_tdata``, ``lamp_tvalid``, 
 The raw tap group ends at the west edge of the central channel (210.6 um), where the column
 leaves the north band, and the register group ends 1 um west of it. The lamp stream is centred
 over the map. The late changes keep the pins, their order and the outline, and the eco2 top
-is the base layout (run 142).
+is the base layout (run 150).
 
 The stream switch must abut the block with its pins facing these, in the same order. The
 stream budgets of 320 ps outside the block in each direction rest on that abutment.
@@ -95,7 +95,7 @@ The block is fed from flip-chip bumps, each rail every 50 um in both directions,
 25 um and VSS from 50 um of the block's origin. Sign-off feeds each bump at the points of its
 net's M9 straps that lie under a 16 um pad, on the pad's centre line and 8 um either side of
 it. On this outline that gives 72 VDD bumps with 648 feed points and 64 VSS bumps with 598
-feed points, the set with which run 142 measured the drop. The chip's bump map must put each
+feed points, the set with which run 150 measured the drop. The chip's bump map must put each
 rail's bumps at these places, or the drop must be analysed again.
 
 The top keeps its supply metal on M8 and M9. M9 carries vertical straps of 1.2 um, VDD and
@@ -265,9 +265,8 @@ there is one file per corner. Load the slow file at SS, the typical one at TT an
 at FF. ``make handoff-sdc-check`` loads every file into a plain OpenSTA session with the kit's
 Liberty, the SRAM and engine views, the level's netlist and extraction. It fails on a command
 outside SDC, an object that matches nothing or an unconstrained endpoint, and compares the
-worst setup and hold with the level's sign-off. At SS they agree to 0.1 ps. At FF the top's
-files pick another register pin near the mean than sign-off does, and the slacks read 0.3 to
-1.5 ps better (run 144).
+worst setup and hold with the level's sign-off. In all 32 sessions they agree to 0.3 ps at
+SS and at FF (run 150).
 
 The kit's clock gates (``ICGx*``) give one of the falling arcs from ``CLK`` to ``GCLK`` the
 condition ``ENA + !ENA * SE``. In shift mode ``scan_en`` holds ``SE`` at 1, OpenSTA takes that
@@ -304,7 +303,7 @@ Test patterns must take each chain's inversion from the netlist. The chains are 
 location after the first global placement and stitched again after the clock tree, leaf by
 leaf in the order of the tree and by location within a leaf, with their flops, ports and
 engine segments unchanged. Each chain keeps its first and last flop next to the scan ports
-(run 127). Scan shift then needs 76 hold cells in the engine and 278 at the top (run 142).
+(run 127). Scan shift then needs 76 hold cells in the engine and 246 at the top (run 150).
 
 Each level's chains are delivered as a scan description, ``scale_engine.scandef`` and
 ``tld.scandef``, in the SCANCHAINS form of DEF 5.8. They are written from the netlists of the
@@ -336,7 +335,7 @@ revisions are kept apart in the hand-off (the specification, section Late change
 change adds a flop, so the clock tree and scan chains are those of the base revision.
 
 ========  ===============================  =============================  ==========================
-revision  change                           cells (run 142)                views that differ
+revision  change                           cells (run 150)                views that differ
 ========  ===============================  =============================  ==========================
 base      none                             none                           none
 eco1      amber candidates add half their  88 added at the top, none      top GDS, netlist, SPEF
@@ -360,15 +359,15 @@ and time the eco1 top over the eco2 engine views, which has not been done here.
 ==============================  ===================================  ==========
 revision and level              sign-off, as the README states it    run
 ==============================  ===================================  ==========
-base, engine and top            SIGNOFF PASS at both levels          142
-eco1, top                       SIGNOFF PASS (29 checks)             142
-eco2, engine                    SIGNOFF PASS (28 checks)             142
-eco2, top                       SIGNOFF PASS (29 checks)             142
+base, engine and top            SIGNOFF PASS at both levels          150
+eco1, top                       SIGNOFF PASS (30 checks)             150
+eco2, engine                    SIGNOFF PASS (29 checks)             150
+eco2, top                       SIGNOFF PASS (30 checks)             150
 ==============================  ===================================  ==========
 
 Setup and hold of every revision are within 1 ps of the base figures above. The changed stages
 keep +90.2 ps of setup slack at SS in the engine's local maximum (+154.9 ps in the base) and
-+81.9 ps in the top's score update (+102.0 ps in the base), from run 142.
++155.7 ps in the top's score update (+155.7 ps in the base), from run 150.
 
 The 1.2 GHz grade
 =================
@@ -387,11 +386,13 @@ carry the grade's delays, and its plain SDC sets ``clk_core`` to 833 ps and the 
 budgets to 35% of it (291.6 ps). The grade has no late changes, since those were made on the
 1.1 GHz databases.
 
-The grade's top clocks its 14 SRAMs 2.8 to 56.8 ps ahead of the registers that feed them and
-carries 1,005 hold cells; its engine carries 999 (run 148). Its ``clk_core`` insertion at the
-top's registers is 436 to 477 ps at SS and 246 to 281 ps at FF, and the engines' registers are
-clocked 8.8 to 10.3 ps after the top's on average. These are the insertion delays that a chip's
-tree sees behind the block's ``clk_core`` pin (the grade's clock report, run 148).
+The grade's top clocks its 14 SRAMs 13.2 ps after to 56.9 ps ahead of the registers that feed
+them and carries 892 hold cells; its engine carries 999 (run 150). Its ``clk_core`` insertion at
+the top's registers is 394 to 480 ps at SS and 222 to 261 ps at FF, and the engines' registers
+are clocked 36.0 to 41.0 ps after the top's on average. These are the insertion delays that a
+chip's tree sees behind the block's ``clk_core`` pin (the grade's clock report, run 150). The
+grade's top feeds the leaves of its latest port registers from one level higher in the tree,
+so that they stay within 41.65 ps of the mean (28.7 ps at SS).
 
 Known limits
 ============
@@ -408,7 +409,7 @@ Known limits
   layout, since the kit's SRAM macros have none. Sign-off's antenna check does not apply at
   either level (run 142).
 * Power and IR drop rest on the assumed macro powers, so they are estimates. In the 1.2 GHz
-  grade the top's VDD drop is 1.94% against the 2% limit (runs 145 and 148), on the rails of
+  grade the top's VDD drop is 1.95% against the 2% limit (run 150), on the rails of
   the map's 256x256 macros.
 * The four-state reset check is not run on the revisions, since neither edit touches a reset
   or a register.
