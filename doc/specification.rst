@@ -753,8 +753,10 @@ chains are those of the base revision.
 The grade is the base revision's RTL closed with ``clk_core`` at 833 ps, so that a chip can
 take it in place of the 1.1 GHz block without changing its floorplan. Outline, pins, north-edge
 pin order, bump feed points, macro placement and power grid are those of the 1.1 GHz block, and
-the grade's layout is built by the same scripts and settings. Only the clock period in the
-constraints changes, and with it every budget that is a share of the period:
+the grade's layout is built by the same scripts and settings. The one added setting brings the
+top's latest port registers within 5% of the shorter period (a window of 30 ps in the port
+clock step). Only the clock period in the constraints changes, and with it every budget that
+is a share of the period:
 
 =================================  ===================  ===================
 figure                             1.1 GHz              1.2 GHz grade
