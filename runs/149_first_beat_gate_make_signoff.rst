@@ -1,6 +1,6 @@
-========================================================================
+==========================================================================
 149: first-beat gate and commit handshake, and make signoff of every level
-========================================================================
+==========================================================================
 
 The testbench's errors, resets and reset_window commit runs failed on the top's RTL at the ports.
 Frames stalled after their first beat: 105 cycles in frame 1 of the frame_cut case, 1,015
