@@ -173,7 +173,9 @@ A CI run (``bash .ci/run`` on a clean clone of commit 675e11d, empty ``HOME``) r
 run from 23:38 to 00:18, with a release run also on the machine. Eleven steps passed, and
 the formal step failed: ``spine_frame_start prove: TIMEOUT``. That proof took 275 s of process
 time in this run's own ``make formal``, against a limit of 300 s, so its limit is now 900 s
-(commit 3791647). Every other task of the formal step passed.
+(commit 3791647). Every other task of the formal step passed. After the run, CI on a clean
+clone of commit d9daf5e, alone on the machine, passed 12 steps in 19.4 minutes, the formal step
+in 357 s.
 
 Release runs
 ============
