@@ -87,6 +87,19 @@ $(TAPS_SYNTH)/summary.txt: $(foreach taps,$(TRIAL_TAPS),$(TAPS_SYNTH)/taps$(taps
 	@rm -f $@.rows
 
 # Continuous integration
+# Register map testbench at the ports of the top
+REGISTER_BUILD = $(BUILD)/registers
+REGISTER_SOURCES = -f $(TOP_FILES) tb/models/*.v tests/registers/register_map.sv
+
+.PHONY: register-map
+register-map:
+	@rm -rf $(REGISTER_BUILD)
+	@mkdir -p $(REGISTER_BUILD)
+	@iverilog -g2012 -s register_map -o $(REGISTER_BUILD)/register_map.vvp $(REGISTER_SOURCES)
+	@vvp -n $(REGISTER_BUILD)/register_map.vvp > $(REGISTER_BUILD)/register_map.log 2>&1 || \
+	    { grep -E 'REGISTER FAIL|FATAL|ERROR' $(REGISTER_BUILD)/register_map.log | head -n 20; exit 1; }
+	@grep '^REGISTER PASS' $(REGISTER_BUILD)/register_map.log
+
 # Every step runs, and a step that needs an earlier one fails when that one did,
 # so that no stale layout or netlist is judged.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
@@ -117,7 +130,8 @@ ci:
 	        failed=$$((failed + 1)); \
 	    fi; \
 	}; \
-	step model "" python3 -m pytest -q tests/model tests/checks; \
+	step model "" python3 -m pytest -q tests/model tests/checks tests/registers; \
+	step registers "" $(MAKE) --no-print-directory register-map; \
 	step eco-sources "" $(MAKE) --no-print-directory eco1-sources eco2-sources; \
 	step engine-bench "" $(CI_SIGNOFF) signoff/scale_engine.toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci_engine_bench; \
 	step tld-bench "" $(CI_SIGNOFF) signoff/tld.toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci_tld_bench; \
