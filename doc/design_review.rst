@@ -7,7 +7,7 @@ working concrete cases through it. A second reading of the plan found cases S1 t
 and later come from faults found while the specification, the design and its layout were made,
 rows G1 to G3 from a review of the top's power grid of row D5, rows G4 to G7 from the same
 review of the M8 and M9 grid that replaced it, and rows G8 to G10 from the top's last global
-routes and clock checks. Row M1 lists a known weakness of the bench, rows E1 to E6 come from
+routes and clock checks. Rows M1 and M2 list known weaknesses of the bench, rows E1 to E6 come from
 faults found while the late changes were made, rows F1 and F2 from bench runs at the ports after
 the freeze, and rows P1 to P3 from the 1.2 GHz grade's builds.
 Each row names the run or test that covers it. Bench runs are the ``+test=`` runs of the
@@ -157,6 +157,12 @@ M1     low       Six mutants survive the bench (top 7, 11, 24, 94;     No legal 
                  row F1 top 108 survives too: the first excess beat    proved only in part. Top 108 is seen at raw_tready,
                  of a frame's last long line is taken one cycle        but no check of the bench times discarded beats. Top
                  later.                                                7, 24, 94 and 108 stay open.
+M2     medium    The bench reads only ``IRQ_ENABLE``, ``FRAME_SIZE``,  A register map testbench reads every register and     ``make register-map``; its fault
+                 ``CTRL`` and ``ID`` after ``hresetn`` alone, and      engine window word after power-up and after           runs in ``tests/registers``
+                 every case writes ``WB_GAIN_A`` before it commits.    ``hresetn`` alone, with every bit set before the
+                 An RTL copy without the reset of ``WB_GAIN_A``'s      reset, and writes and reads back every field. It is
+                 phase 1 gain, seen at ``ahb_hrdata``, passed every    seen to fail on that copy and on one with a window
+                 test of CI.                                           word one bit narrower.
 E1     medium    Change 1 with one halving mux at the map's queue      The mux sits in cycle 3 of each bank on the           change 1's sign-off (``tld_eco1``),
                  entry: its 16 nets fan out to the entries of four     registered addend, and the stage pays one mux out     ``make stage-margin`` on its
                  queues on the routed top, and the change leaves the   of its margin.                                        databases

@@ -178,10 +178,10 @@ asynchronous edge. ``hresetn`` must be released in step with ``hclk``, as AHB re
 used directly as the register file's synchronous reset, so an access in the first cycle after
 its release is taken.
 
-Each reset must be held low for at least 16 ns, which is 18 ``clk_core`` cycles and 7 ``hclk``
-cycles. That covers the two synchronizer stages and the engines' input register with margin,
-and lets the other domain's synchronizer see a handshake signal fall (the specification,
-section Resets).
+Each reset must be held low for at least 16 ns, which is 18 ``clk_core`` cycles at 909 ps, 20 at
+833 ps, and 7 ``hclk`` cycles. That covers the two synchronizer stages and the engines' input
+register with margin, and lets the other domain's synchronizer see a handshake signal fall (the
+specification, section Resets).
 
 ==============================  ================================================================
 event                           outcome

@@ -460,12 +460,12 @@ register the core reset at their input. ``hresetn`` is released in step with ``h
 system, as AHB requires, and is used directly as the ``hclk`` domain's synchronous reset, so an
 access in the first cycle after its release is taken.
 
-Each reset must be held low for at least 16 ns, which is 18 ``clk_core`` cycles and 7 ``hclk``
-cycles. That covers the two synchronizer stages and the engines' input register (four cycles)
-with margin, and lets the other domain's two-flop synchronizer see a handshake signal fall.
-The SRAMs are not reset. Row storage above the first row reads as zero, the DoG buffers are
-read only for positions outside the candidate window until they are written, and the map is
-cleared by the clear pass.
+Each reset must be held low for at least 16 ns, which is 18 ``clk_core`` cycles at 909 ps, 20 at
+833 ps, and 7 ``hclk`` cycles. That covers the two synchronizer stages and the engines' input
+register (four cycles) with margin, and lets the other domain's two-flop synchronizer see a
+handshake signal fall. The SRAMs are not reset. Row storage above the first row reads as zero,
+the DoG buffers are read only for positions outside the candidate window until they are written,
+and the map is cleared by the clear pass.
 
 ==============================  ================================================================
 event                           outcome
