@@ -77,3 +77,4 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,note
 148,all,make signoff with the grade from a clean clone of 37b255f and release 3.0,17.1,0,5.6,0,0,,,"36 steps pass in 185 min; 1.1 GHz layouts byte-identical to release 2.1 and their figures unchanged; grade engine SIGNOFF PASS (+17.1/+5.6 ps, 23,411 cells, 999 hold cells), grade top SIGNOFF PASS (+41.2/+9.6 ps, IR 1.94%/1.77%, 62,538 cells, 1,005 hold cells, layout a13cb5f0); grade flat func SS setup +17.09 ps, FF hold +6.09 ps; power 42.26 / 309.38 mW; SLVT 8.6% of the block; signoff --release PASS on all seven configurations (release 3.0, commit 3935d72)"
 149,all,first-beat gate and commit handshake; make signoff from a clean clone of 66a2316 (stopped),119.5,0,9.1,0,0,60621,,"top RTL mended (75c61bb): errors, resets and reset_window commit fail before and pass after in both simulators at 0.909 and 0.833 ns; 24 of 25 steps run passed, grade top failed port skew 46.88 ps against 41.65 ps (chain 12 end), stopped after the eco1 top; engines byte-identical to release 3.0; base top setup +119.5 ps, hold +9.1 ps (FF), 469 hold cells, 281.95 mW, IR 1.77%/1.61%; flat FF hold +9.09 ps; top mutant 108 survives"
 150,all,make signoff from a clean clone of 3e68f81 (grade late port registers),54.6,0,8.9,0,0,61139,,"36 steps pass in 201 min; every level SIGNOFF PASS; engines and base/eco1 tops byte-identical to run 149; grade top: 5 late leaves fed one level higher, port skew 28.7 ps (limit 41.65), setup +54.6 ps, hold +8.9 ps (FF), IR 1.95%/1.76%, 892 hold cells; flat FF hold +9.09 (base, eco1), +9.06 (eco2), +6.09 ps (grade); release runs of scale_engine, scale_engine_eco2 and tld passed, the other four not run"
+151,tld,register map testbench at the ports; CI on a clean clone of a6c02e5,,,,,,,,"no RTL change; make register-map passes (8.4 us simulated, 9 s); fails with exit 1 on an RTL copy without the gain_phase1 reset (WB_GAIN_A reads X after power-up and the old value after hresetn alone) and on one with window word 8 one bit narrower; CI 13 passed in 28.8 min (formal 557 s, tld bench 548 s)"
